@@ -1,0 +1,482 @@
+Beaumaris-VTX specification
+===========================
+
+Beaumaris-VTX is the region-of-interest muon cluster vertex finder of a Level-1
+displaced-decay trigger ASIC. One instance serves one muon-system sector. For every
+event that the Level-0 muon trigger accepts, the block counts the hits of each chamber
+layer into a 64 x 64 map of eta and phi bins, sums a programmable window around each
+Level-0 region of interest on all layers at once, moves the window to the weighted
+centre up to twice more, and sends one decision word and up to eight cluster records
+exactly 900 cycles after the event ends.
+
+The block is built in IHP SG13G2 for a core clock of 120 MHz. The planned size is six
+chamber layers (``LAYERS = 6``, 5 to 7 accepted), about 31,000 standard cells and two
+512 x 32 single-port SRAMs per layer. Throughput is one event every 1,400 cycles at any
+layer count.
+
+Conventions
+-----------
+
+Time is counted in ``clk`` cycles at the ports. A port edge is the rising edge of
+``clk`` at which the input registers sample the ports. A beat "at edge t" is one that
+the input registers sample at edge t. An output value "at edge t" is the value that a
+receiver samples at edge t. All inputs pass through pipelines of the same depth before
+any decision is taken on them, so every rule below is stated at the ports, and the
+depth of the pipelines is invisible.
+
+Widths are for ``LAYERS = 6`` unless a formula is given. Each field of a per-layer bus
+is packed with layer 0 in the low bits, so layer ``l`` of ``hit_eta`` is
+``hit_eta[6*l+5:6*l]``.
+
+Streams
+-------
+
+There are ``LAYERS + 1`` input streams. Stream ``l`` (0 to ``LAYERS - 1``) carries the
+hits of chamber layer ``l``. The seed stream carries the Level-0 regions of interest.
+
+A beat is an edge at which a stream's ``valid`` or ``eoe`` is high. A beat with
+``valid`` high carries a hit (or a seed). A beat with ``eoe`` high carries the end of
+event and its 12-bit bunch-crossing ID, and may carry the event's last hit at the same
+time. The ID field is read only on a beat with ``eoe`` high.
+
+Input contract
+~~~~~~~~~~~~~~
+
+The trigger's readout guarantees the following. The block relies on it for its
+results, and detects every breach of it without losing step.
+
+* A stream carries at most one beat in any two consecutive edges.
+* All ``LAYERS + 1`` streams end an event within 16 cycles of each other, so the last
+  end of event is at most 16 edges after the first.
+* Events close at least 1,400 cycles apart.
+* The seed stream carries at most eight seeds per event.
+
+Map and hit counting
+--------------------
+
+Each layer has two map buffers, 0 and 1. A map buffer is one 512 x 32 SRAM holding a
+64 x 64 map of 4-bit counts, eight bins to a word.
+
+=================  =============================================
+item               definition
+=================  =============================================
+word address       ``{eta[5:0], phi[5:3]}``
+bin in the word    ``phi[2:0]``, occupying bits ``4*phi[2:0]+3`` to ``4*phi[2:0]``
+count              unsigned 4 bits, saturating at 15
+=================  =============================================
+
+A hit is counted when its layer's stream accepts it (see Event control) and
+``tmin <= time <= tmax``, with the time window that the layer took at its last swap.
+Counting increments the hit's bin in the layer's fill buffer, unless it already holds
+15. Hits outside the window are ignored and raise no flag.
+
+Read-modify-write schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill SRAM alternates fixed read and write slots, on even and odd cycles of a
+free-running phase. A hit waits at most one cycle for a read slot. If the read happens
+at edge r, the word is registered at r + 1, incremented, registered as write data at
+r + 2 and written at r + 3, using the SRAM bit mask so that only the hit's bin changes.
+At one hit every two cycles the port is busy on every cycle.
+
+The write of one hit lands after the read of the next. A hit whose word is still being
+updated therefore takes the count in flight instead of the SRAM's. The comparison
+includes the buffer select and the whole word address and bin, so the first hit of an
+event never takes the last count of the previous event, and a hit in another bin of
+the same word reads the SRAM's value for its own bin. The outcome is exact: every
+accepted hit in the window adds one to its bin, up to 15, whatever the spacing.
+
+Event control
+-------------
+
+Each stream has a fill select (the map buffer or seed bank that it writes, 0 or 1) and
+a state.
+
+=========  ==========================================================================
+state      meaning
+=========  ==========================================================================
+run        beats are taken
+late       the stream was swapped by a forced close and drops every beat until its own
+           end of event
+halt       after a core reset, until the restart described under Resets
+resync     after a restart, drops every beat until its next end of event
+=========  ==========================================================================
+
+Each map buffer index (0 or 1) is busy from the close of the event that filled it
+until its clear has finished. A busy index covers the map buffers of every layer and
+the seed bank of the same index.
+
+Beats
+~~~~~
+
+At every edge t the streams are handled first and the close second. For a stream with
+a beat at t:
+
+1. In halt, the beat is dropped.
+2. If the stream had a beat at t - 1, the beat is dropped and flag ``rate`` is raised.
+3. In late or resync, the beat is dropped. If it carries an end of event, the stream
+   goes to run without a swap. From late this raises flag ``late``.
+4. In run, a hit is taken if the stream's fill select is not busy at t. Otherwise the
+   hit is dropped and the stream's lost bit is set.
+5. In run, an end of event is a repeat if the stream already ended the open event, or
+   if its ID equals the ID of the stream's previous accepted end of event and that one
+   was accepted fewer than 1,384 edges before t. A repeat is dropped, swaps nothing,
+   opens no event and raises flag ``repeat``. The hit that it rides on, if any, is
+   still handled by step 4.
+6. Otherwise the end of event is accepted. If no event is open, it opens one, with
+   its first end of event at t. The stream records its ID, ends the open event, hands
+   its lost bit to the event and clears it, and swaps (its fill select is inverted).
+
+A hit is taken into the fill select before the swap of the same beat. Flags ``rate``,
+``late`` and ``repeat`` are held and go to the next event that closes at or after the
+edge that raised them.
+
+Close
+~~~~~
+
+The open event closes at edge t when every stream has ended it, or when
+t = first + 16, whichever comes first. A stream that ends the event at first + 16 is
+therefore in time. At the close:
+
+* every stream that has not ended the event is missing. It is swapped now, hands its
+  lost bit to the event, goes to late, and its layer is flagged (``missing``);
+* the event's ID is the seed stream's ID, or, when the seed stream is missing, that of
+  the lowest layer that ended the event. A layer whose ID differs is flagged
+  (``mismatch``);
+* the event's buffer index X is the fill select that the streams had when the event
+  opened;
+* the event is not searched, and flag ``lost`` is raised, when any stream handed it a
+  set lost bit or when index X is still busy;
+* the event is not searched, and flag ``overrun`` is raised, when an earlier event's
+  search is running at t;
+* the event is not searched, sends no decision and is counted in ``DROPPED`` when the
+  decision queue is full at t;
+* otherwise the event is searched.
+
+Search, clear and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A searched event with P passes in all (see Search) is searched from t + 5 to
+t + 5 + 25P. A close at t' with t < t' < t + 5 + 25P meets a running search. Its map
+buffers are then cleared, and index X is free again for beats at edges
+t + 517 + 25P and later. An event that is not searched is cleared from t + 5 and index
+X is free at t + 517, unless X was already busy at t, in which case the running clear
+covers it and nothing more is started. The turnaround of an event is the number of
+edges from its close until X is free (517 + 25P, or 517). Status register
+``TURNAROUND`` holds the longest since the core reset.
+
+Under the input contract the longest turnaround is 517 + 25 x 24 = 1,117 edges. A
+stream can swap into the buffer no earlier than 1,400 - 16 = 1,384 edges after the
+close, so the margin is 267 edges.
+
+Search
+------
+
+The seed bank of index X holds the event's seeds in arrival order, seed index 0 to 7.
+Seeds after the eighth are dropped and flag ``seed_overflow`` is raised for the event
+that uses the bank. Seeds are searched in index order. An event with no seeds is
+searched with P = 0. A seed bank is emptied, its flag included, when the seed stream
+swaps into it.
+
+Passes
+~~~~~~
+
+A pass reads a window of 9 x 9 bins centred on (ce, cp). The first pass of a seed is
+centred on the seed's (eta, phi). A pass reads nine rows of two words on every layer in
+parallel, always 18 reads in the same order and number.
+
+==========  ====================================================================
+item        definition
+==========  ====================================================================
+row r       0 to 8, eta = ce + r - 4
+word k      0 and 1, word index w = floor((cp - 4) / 8) + k
+read order  (r, k) = (0, 0), (0, 1), (1, 0), ... (8, 1)
+outside     a read whose eta lies outside 0 to 63, or whose w lies outside 0 to 7,
+            returns zero counts
+column c    the bin at phi = 8w + b has column c = phi - cp + 4, and lies in the
+            window when 0 <= c <= 8
+==========  ====================================================================
+
+Each bin in the window contributes ``n = count * M[r][c]``, where M is the mask. Each
+layer sums N_l = sum of n, E_l = sum of n * (r - 4) and P_l = sum of n * (c - 4). The
+totals are N, E and P, the sums over the layers. The layer count is the number of
+layers with N_l >= ``layer_threshold``.
+
+Reciprocal and new centre
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offsets are the rounded quotients E / N and P / N, computed with a normalized
+reciprocal table so that the model matches the RTL bit for bit.
+
+* If N = 0, both offsets are 0.
+* Otherwise let L = floor(log2 N), the position of N's leading one.
+* idx = ((N << 6) >> L) - 64, the six bits below the leading one, 0 to 63.
+* R = floor(2^23 / (129 + 2 * idx)), an unsigned 16-bit value from 32,896 to 65,027.
+* de = floor((E * R + 2^(15 + L)) / 2^(16 + L)), with floor towards minus infinity
+  (an arithmetic shift), then clamped to -4 to 4. dp is formed from P alike.
+* The new centre is ce' = clamp(ce + de, 0, 63) and cp' = clamp(cp + dp, 0, 63).
+
+The table entry R is 2^16 divided by the centre of the table interval, so the relative
+error of R is below 1/256 and an offset of at most 4 is off by at most 0.016 before
+rounding.
+
+Stop rule
+~~~~~~~~~
+
+A seed stops after a pass when N = 0, when de = 0 and dp = 0, or after its third pass.
+Otherwise the next pass is centred on (ce', cp'). The seed's cluster is that of its
+last pass: multiplicity N, layer count, centre (ce', cp') and seed index.
+
+Timing of a pass
+~~~~~~~~~~~~~~~~
+
+Every pass takes exactly 25 cycles, whether the next pass belongs to the same seed or
+the next one. The 18 reads of a pass use 18 consecutive edges. From the last read of
+one pass to the first read of the next there are exactly eight edges, taken by the
+recentering loop.
+
+=======  ========================================  ======================
+stage    work                                      place
+=======  ========================================  ======================
+1        SRAM access into the read register        layer channel
+2        bin selection, mask, row sums, accumulate  cone engine
+3        layer totals to the recentering unit      cone engine to centre
+4        cross-layer adders, layer count           recentering
+5        normalize and reciprocal table            recentering
+6        multiply, new centre, stop test           recentering
+7        next row address to every map buffer      centre to channels
+=======  ========================================  ======================
+
+The SRAM samples the address one edge after stage 7 registers it, so seven stages use
+all eight cycles, and none is in reserve. An assertion in ``bvtx_recenter`` holds the
+gap to eight edges in every simulation.
+
+Cluster decision
+----------------
+
+Thresholds and merge
+~~~~~~~~~~~~~~~~~~~~
+
+A cluster is accepted when N > 0, N >= ``multiplicity_threshold`` and its layer count
+>= ``layer_count_threshold``. Accepted clusters are taken in order of decreasing N,
+ties by lower seed index. A cluster whose centre lies within two bins of a cluster
+already kept, in both eta and phi (|d eta| <= 2 and |d phi| <= 2), is dropped. The
+kept clusters are sent in that order. The event is accepted when at least one cluster
+is kept.
+
+The search and the decision use the thresholds and mask of the event's own settings
+copy, taken when the event closes.
+
+Decision word
+~~~~~~~~~~~~~
+
+==========  ================  ===============================================
+bits        field             meaning
+==========  ================  ===============================================
+11:0        ``bcid``          the event's ID
+15:12       ``count``         number of records that follow if none is cut, 0 to 8
+16          ``accept``        at least one cluster kept
+17          ``missing``       a stream was missing at the close
+18          ``mismatch``      a layer's ID differed from the event's
+19          ``repeat``        a repeated end of event was dropped (step 5)
+20          ``rate``          a beat was dropped for the rate (step 2)
+21          ``seed_overflow`` seeds after the eighth were dropped
+22          ``lost``          beats were lost, the event was not searched
+23          ``overrun``       a search was running at the close, not searched
+24          ``dropped``       a decision was dropped for a full queue since the
+                              previous decision word
+30:25       layer faults      bit 25 + l is set when layer l is missing or
+                              mismatched (bits for l >= LAYERS are 0)
+31          ``late``          a late end of event was dropped (step 3)
+==========  ================  ===============================================
+
+Flag ``repeat``, ``rate`` and ``late`` report what happened since the previous close.
+An event that is not searched has count 0 and accept 0.
+
+Cluster record
+~~~~~~~~~~~~~~
+
+=======  ================  ====================================
+bits     field             meaning
+=======  ================  ====================================
+5:0      ``eta``           centre eta, ce'
+11:6     ``phi``           centre phi, cp'
+25:12    ``multiplicity``  N of the last pass
+28:26    ``layers``        layer count of the last pass
+31:29    ``seed``          seed index
+=======  ================  ====================================
+
+Output timing and queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision word of an event that closes at edge t is on ``dec_data`` at edge
+t + 900, with ``dec_valid`` and ``dec_first`` high. Its records follow at t + 901,
+t + 902 and so on. ``dec_last`` is high on the last word sent, which is the decision
+word itself when there are no records. The latency is the same for every event,
+searched or not, forced close or not. When ``dec_valid`` is low, ``dec_first``,
+``dec_last`` and ``dec_data`` are 0.
+
+Decisions wait in a queue of four entries. An entry is taken at the close and given
+back after its last word is sent. An event that closes with four entries taken sends
+nothing, is counted in ``DROPPED``, and sets ``dropped`` in the next decision word. A
+decision word that falls due while an earlier event's records are leaving cuts them
+short. The record sent at the edge before the new decision word then carries
+``dec_last``.
+
+Configuration
+-------------
+
+Settings are written into the working registers of the APB slave on ``pclk``. They
+take effect as a group when software writes ``APPLY``. The working registers are then
+copied into the applied copy on ``pclk``, and the applied copy is transferred to a
+staging copy in the core by a handshake. While a transfer is in flight, writes wait
+(``apb_ready`` low). The applied copy changes only by ``APPLY`` or by an APB reset.
+
+The core keeps two copies of the settings, indexed like the map buffers. When event n
+opens (its first end of event), event n + 1's copy is loaded: from the staging copy
+when a completed transfer is waiting, which is then used up, and otherwise from event
+n's copy, so that settings stay in force until they are changed. Each layer takes its
+time window from the new copy when it swaps. Event n + 1's search and decision use the
+same copy, taken at its close. No event ever mixes two settings.
+
+A transfer is complete in the core between 2 and 12 ``clk`` cycles after the ``pclk``
+edge that ends the ``APPLY`` write, when ``pclk`` runs at 50 MHz and neither domain is
+in reset. Whether an event whose first end of event falls inside that window gets the
+new settings is free. Every later event does.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each domain leaves reset
+through its own reset synchronizer. No port accepts a transfer while the logic behind
+it is in reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` low drops the events in progress and the decisions waiting, returns the
+core's settings copies to their defaults, zeroes the status counters, and puts every
+stream in halt. The outputs ``dec_*`` are 0 during the reset. After the reset ends,
+all SRAMs are cleared together (512 cycles), because an SRAM has no reset and may hold
+counts from before the reset or from scan shift, and the APB slave sends its applied
+copy again. Once both have finished, the core waits for 16 consecutive edges with no
+end of event on any stream. It then loads both settings copies from the staging copy,
+gives every layer the time window of that copy, and puts every stream in resync, so that all streams take up again on the same event.
+The end of event that ends resync opens no event. The first complete event after it is
+processed as usual.
+
+When ``pclk`` runs and ``presetn`` is high, the clear and the transfer finish between
+513 and 560 edges after the first edge at which ``rst_n`` is sampled high.
+
+During the core reset an APB read of a status register completes at once with
+``apb_slverr`` high and ``apb_rdata`` 0, and a write completes at once into the APB
+register.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+``presetn`` low returns the working and applied registers to their defaults. When it
+ends, the applied copy (the defaults) is sent, and the core applies it at the next
+event as above while event processing goes on. The core's end of the handshake is also
+reset by ``presetn``. It takes ``presetn`` through a synchronizer on ``clk`` and uses it
+as a synchronous clear, and a staging copy that was loaded fewer than four cycles
+before that clear is discarded, so an APB reset in mid-transfer can neither leave a
+false request nor a staging copy with mixed bits.
+
+While ``presetn`` is low ``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are 0. An
+access that is under way when the reset ends, including one whose setup phase is at the
+first ``pclk`` edge after ``presetn`` rises, waits with ``apb_ready`` low until the
+slave has left reset and then completes normally.
+
+Registers
+---------
+
+The APB3 slave has a 12-bit byte address, 32-bit data and word-aligned registers.
+Addresses not listed read 0 and ignore writes. Register details and access ordering
+are in the interface description.
+
+=======  ==================  ======  ===================================
+address  name                access  contents
+=======  ==================  ======  ===================================
+0x000    ``CONTROL``         RW      bit 0 ``APPLY`` (write 1, reads 0), bit 1 transfer in flight (RO)
+0x004    ``WINDOW``          RW      3:0 ``tmin``, 11:8 ``tmax``
+0x008    ``MULTIPLICITY``    RW      13:0 ``multiplicity_threshold``
+0x00C    ``LAYER_THRESHOLD`` RW      10:0 ``layer_threshold``, 18:16 ``layer_count_threshold``
+0x010    ``MASK0``           RW      mask rows 0, 1, 2 at 8:0, 17:9, 26:18
+0x014    ``MASK1``           RW      mask rows 3, 4, 5
+0x018    ``MASK2``           RW      mask rows 6, 7, 8
+0x040    ``EVENTS``          RO      events closed since the core reset
+0x044    ``FLAGGED``         RO      decisions sent with any of bits 17 to 24 or 31 set
+0x048    ``DROPPED``         RO      decisions dropped for a full queue
+0x04C    ``TURNAROUND``      RO      10:0 longest buffer turnaround, in cycles
+0x050    ``OVERRUNS``        RO      events flagged ``lost`` or ``overrun``
+=======  ==================  ======  ===================================
+
+Bit c of mask row r enables the bin at eta offset r - 4 and phi offset c - 4. The
+status counters are 16 bits wide and stop at 65,535.
+
+=========================  =======  ==========================================
+setting                    default  note
+=========================  =======  ==========================================
+``tmin``, ``tmax``         0, 15    every time is in the window
+``multiplicity_threshold`` 6
+``layer_threshold``        1
+``layer_count_threshold``  3
+mask rows 0 to 8           0x07C, 0x0FE, 0x1FF, 0x1FF, 0x1FF, 0x1FF, 0x1FF, 0x0FE, 0x07C
+=========================  =======  ==========================================
+
+The default mask holds the bins with (r - 4)^2 + (c - 4)^2 <= 20, a disc of radius
+about 4.5 bins.
+
+Clocks, modes and test
+----------------------
+
+========  =============================  ===================================
+clock     func                           shift
+========  =============================  ===================================
+``clk``   8.333 ns                       33.333 ns
+``pclk``  20 ns, asynchronous to clk     replaced by clk through the test clock mux
+========  =============================  ===================================
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and every flop
+shifts on ``clk``. Both resets are held asserted while ``test_mode`` changes. When
+``test_mode`` is 1, every clock gate is open through its test enable, the SRAM enables
+are held off, and the reset synchronizers are bypassed by ``rst_n`` and ``presetn``.
+Capture runs with ``test_mode`` 1 and ``scan_en`` 0 and is timed in the ``shift``
+constraints, which leave ``scan_en`` free. Full scan is inserted after synthesis in
+eight chains stitched by location. No chain ends on a synchronizer's first stage. The
+scan ports stand in the RTL with ``scan_out`` tied low.
+
+Clock gates stand in front of each layer's cone engine, the recentering unit, the
+cluster decision, the seed buffer and the register file.
+
+Ports
+-----
+
+=============================  ====  ==============  =====  ===================
+port                           dir   width           edge   budget (func)
+=============================  ====  ==============  =====  ===================
+``hit_valid``, ``hit_eoe``     in    LAYERS          west   3.3 ns input
+``hit_eta``, ``hit_phi``       in    6 x LAYERS      west   3.3 ns input
+``hit_time``                   in    4 x LAYERS      west   3.3 ns input
+``hit_bcid``                   in    12 x LAYERS     west   3.3 ns input
+``seed_valid``, ``seed_eoe``   in    1               west   3.75 ns input
+``seed_eta``, ``seed_phi``     in    6               west   3.75 ns input
+``seed_bcid``                  in    12              west   3.75 ns input
+``dec_valid``, ``dec_first``,  out   1               east   4.2 ns output
+``dec_last``
+``dec_data``                   out   32              east   4.2 ns output
+``apb_sel``, ``apb_enable``,   in    1               south  8 ns input
+``apb_write``
+``apb_addr``, ``apb_wdata``    in    12, 32          south  8 ns input
+``apb_rdata``                  out   32              south  8 ns output
+``apb_ready``, ``apb_slverr``  out   1               south  8 ns output
+``scan_in``, ``scan_out``      in,   8               south  10 ns in shift
+                               out
+``scan_en``, ``test_mode``     in    1               south  static
+``clk``, ``rst_n``             in    1               west
+``pclk``, ``presetn``          in    1               south
+=============================  ====  ==============  =====  ===================
+
+Every input is registered at the port, and ``dec_*`` and ``apb_rdata`` leave from
+registers, so a port path holds one wire and one register.
