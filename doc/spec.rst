@@ -391,42 +391,8 @@ slave has left reset and then completes normally.
 Registers
 ---------
 
-The APB3 slave has a 12-bit byte address, 32-bit data and word-aligned registers.
-Addresses not listed read 0 and ignore writes. Register details and access ordering
-are in the interface description.
-
-=======  ==================  ======  ===================================
-address  name                access  contents
-=======  ==================  ======  ===================================
-0x000    ``CONTROL``         RW      bit 0 ``APPLY`` (write 1, reads 0), bit 1 transfer in flight (RO)
-0x004    ``WINDOW``          RW      3:0 ``tmin``, 11:8 ``tmax``
-0x008    ``MULTIPLICITY``    RW      13:0 ``multiplicity_threshold``
-0x00C    ``LAYER_THRESHOLD`` RW      10:0 ``layer_threshold``, 18:16 ``layer_count_threshold``
-0x010    ``MASK0``           RW      mask rows 0, 1, 2 at 8:0, 17:9, 26:18
-0x014    ``MASK1``           RW      mask rows 3, 4, 5
-0x018    ``MASK2``           RW      mask rows 6, 7, 8
-0x040    ``EVENTS``          RO      events closed since the core reset
-0x044    ``FLAGGED``         RO      decisions sent with any of bits 17 to 24 or 31 set
-0x048    ``DROPPED``         RO      decisions dropped for a full queue
-0x04C    ``TURNAROUND``      RO      10:0 longest buffer turnaround, in cycles
-0x050    ``OVERRUNS``        RO      events flagged ``lost`` or ``overrun``
-=======  ==================  ======  ===================================
-
-Bit c of mask row r enables the bin at eta offset r - 4 and phi offset c - 4. The
-status counters are 16 bits wide and stop at 65,535.
-
-=========================  =======  ==========================================
-setting                    default  note
-=========================  =======  ==========================================
-``tmin``, ``tmax``         0, 15    every time is in the window
-``multiplicity_threshold`` 6
-``layer_threshold``        1
-``layer_count_threshold``  3
-mask rows 0 to 8           0x07C, 0x0FE, 0x1FF, 0x1FF, 0x1FF, 0x1FF, 0x1FF, 0x0FE, 0x07C
-=========================  =======  ==========================================
-
-The default mask holds the bins with (r - 4)^2 + (c - 4)^2 <= 20, a disc of radius
-about 4.5 bins.
+The APB3 register map, the settings' defaults and the order of accesses that meet are
+given in *Beaumaris-VTX interface*, sections Registers and Access ordering.
 
 Clocks, modes and test
 ----------------------
@@ -453,30 +419,6 @@ cluster decision, the seed buffer and the register file.
 Ports
 -----
 
-=============================  ====  ==============  =====  ===================
-port                           dir   width           edge   budget (func)
-=============================  ====  ==============  =====  ===================
-``hit_valid``, ``hit_eoe``     in    LAYERS          west   3.3 ns input
-``hit_eta``, ``hit_phi``       in    6 x LAYERS      west   3.3 ns input
-``hit_time``                   in    4 x LAYERS      west   3.3 ns input
-``hit_bcid``                   in    12 x LAYERS     west   3.3 ns input
-``seed_valid``, ``seed_eoe``   in    1               west   3.75 ns input
-``seed_eta``, ``seed_phi``     in    6               west   3.75 ns input
-``seed_bcid``                  in    12              west   3.75 ns input
-``dec_valid``, ``dec_first``,  out   1               east   4.2 ns output
-``dec_last``
-``dec_data``                   out   32              east   4.2 ns output
-``apb_sel``, ``apb_enable``,   in    1               south  8 ns input
-``apb_write``
-``apb_addr``, ``apb_wdata``    in    12, 32          south  8 ns input
-``apb_rdata``                  out   32              south  8 ns output
-``apb_ready``, ``apb_slverr``  out   1               south  8 ns output
-``scan_in``, ``scan_out``      in,   8               south  10 ns in shift
-                               out
-``scan_en``, ``test_mode``     in    1               south  static
-``clk``, ``rst_n``             in    1               west
-``pclk``, ``presetn``          in    1               south
-=============================  ====  ==============  =====  ===================
-
-Every input is registered at the port, and ``dec_*`` and ``apb_rdata`` leave from
-registers, so a port path holds one wire and one register.
+The ports, their widths, edges and budgets are listed in *Beaumaris-VTX interface*,
+section Ports. Every input is registered at the port, and ``dec_*`` and ``apb_rdata``
+leave from registers, so a port path holds one wire and one register.
