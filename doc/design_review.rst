@@ -1,0 +1,168 @@
+Beaumaris-VTX design review
+===========================
+
+The plan was reviewed before design work against the statement of work, from three
+sides: ordinary operation, limits and errors and mode changes, and the budgets. A
+second review of the plan added cases S1 to S6. Each row gives the failing case, its
+severity, the fix that the specification now carries (or the reason for none), and the
+bench run or flow run that covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Layer 0 ends an event at cycle 78 and layer 3 at 128. A 16-cycle timeout closes
+       at 94 and swaps layer 3, whose own end of event at 128 swaps it back into the
+       buffer under search.
+     - serious
+     - The input contract bounds the skew to 16 cycles. A stream missing at the close
+       is swapped, flagged and drops beats until its own end of event, which causes no
+       swap.
+     - ``test=contract`` (skew 0, 15, 16 bit-exact, a stream 20 cycles late)
+   * - DR2
+     - A late or repeated end of event swaps again and opens a phantom event, so the
+       trigger receives one decision more than it accepted.
+     - serious
+     - Late ends of event are taken by the late state, repeats by the ID and time rule.
+       Neither swaps nor opens an event, and both are flagged.
+     - ``test=contract`` (number of decision words, the three events after)
+   * - DR3
+     - The last hit of the closing stream waits for a read slot and is written on the
+       edge of the first search read.
+     - serious
+     - The close is taken at the ports and the first search read is five cycles after
+       it in port time, after the last write has landed.
+     - ``test=boundary`` (last hit on the waiting phase in seed 0's first row)
+   * - DR4
+     - Hits of two events two cycles apart in one bin. The second reads the cleared
+       buffer but takes the first's in-flight count.
+     - serious
+     - The forwarding compare includes the buffer select.
+     - ``test=boundary`` (hot bin across the swap)
+   * - DR5
+     - A window change reaches the layers at different times within one event, and a
+       mask of three registers can be applied with one row group old. An APB reset in
+       mid-transfer leaves a request set.
+     - serious
+     - ``APPLY``, an applied copy, two settings copies loaded at each event's first end
+       of event, the core's handshake end cleared synchronously by the APB reset, and a
+       staging copy discarded if loaded within four cycles of that clear.
+     - ``test=settings`` (apply at each offset around a boundary, APB reset in
+       mid-transfer)
+   * - DR6
+     - Event 1 closes 300 cycles after event 0, then event 2 fills buffer A while event
+       0's search and clear still use it.
+     - serious
+     - Beats into a busy buffer are dropped and the event is flagged ``lost`` and not
+       searched. An event closing during a search is flagged ``overrun``. Every
+       unsearched buffer is cleared. Decisions wait in a queue of four.
+     - ``test=overrun`` (closes 300 and 2 cycles apart)
+   * - DR7
+     - ``rst_n`` pulses in mid-event and the next events are counted on stale maps,
+       since the SRAMs have no reset.
+     - serious
+     - After a core reset all SRAMs are cleared, the settings are sent again and the
+       streams restart together. SRAM enables are off in test mode.
+     - ``test=core_reset``
+   * - DR8
+     - Two channels holding the cone engines and a middle band do not fit the core
+       height.
+     - serious
+     - Channels hold only read registers, port muxes, ingest and hold cells. The cone
+       engines sit at the channels' open ends. Sizes come from the synthesized areas.
+     - placement run, floorplan check and congestion map (see Run records)
+   * - DR9
+     - Decisions leave exactly 900 cycles after each close, so their spacing only
+       repeats the bench's event spacing and cannot show a slow block.
+     - serious
+     - The goals hold the longest buffer turnaround (status ``TURNAROUND``) to 1,384
+       cycles and overruns to zero.
+     - ``test=workload`` (``turnaround_cycles`` against the model's exact figure)
+   * - DR10
+     - The SRAM inputs need 0.82 to 0.96 ns of hold at the slow corner, more than at
+       the fast one, so a fast-corner repair leaves slow-corner violations.
+     - serious
+     - Hold is repaired at both corners, and the channels keep room for delay cells.
+     - routed run, hold at both corners with the SRAM input pins reported apart
+   * - DR11
+     - The recentering loop uses all eight cycles, with no reserve.
+     - minor
+     - The specification says so. If a stage must split, the address register at the
+       map buffer goes.
+     - assertion in ``bvtx_recenter``, every bench run
+   * - DR12
+     - The ``cells`` limit allows three times the planned size.
+     - minor
+     - None, because synthesis settings alone move the count by half. The planned size
+       is held by the count at the first synthesis.
+     - first synthesis record
+   * - DR13
+     - The plan's cell split added up to 29,000, not 31,000.
+     - minor
+     - Replaced by the synthesized split.
+     - first synthesis record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An event whose 12-bit ID equals the previous one after a wrap is taken as a
+       repeat, so its decision is lost and the next event is merged into it.
+     - serious
+     - A repeat needs the same ID as the stream's previous accepted end of event and
+       fewer than 1,384 edges since it.
+     - ``test=contract`` (equal ID after more than 1,384 cycles)
+   * - S2
+     - After one ``APPLY`` only every other event uses the new settings, because
+       nothing loads the second copy.
+     - serious
+     - At every event's first end of event the next copy is loaded, from staging when a
+       transfer waits and otherwise from the current copy.
+     - ``test=settings`` (several events after one apply)
+   * - S3
+     - After a core reset, streams whose ends of event straddle the restart point take
+       up on different events, and an event is searched with an empty layer and no
+       flag.
+     - serious
+     - The restart waits for 16 edges without any end of event, then every stream
+       drops beats until its next end of event.
+     - ``test=core_reset`` (ends of event on both sides of the restart)
+   * - S4
+     - An APB reset during a transfer changes the applied copy while the core loads it,
+       leaving mixed bits in staging.
+     - serious
+     - The core takes the APB reset synchronously and discards a staging copy loaded
+       fewer than four cycles before it.
+     - ``test=settings`` (APB reset in mid-transfer)
+   * - S5
+     - Capture (``test_mode`` 1, ``scan_en`` 0) is timed in no mode, so hold between the
+       two clock trees is never checked.
+     - serious
+     - The ``shift`` constraints leave ``scan_en`` free, and the clock gates and SRAM
+       enables follow ``test_mode``.
+     - sign-off timing in ``shift``
+   * - S6
+     - A core reset while software has written only part of a new group activates the
+       half-written group.
+     - serious
+     - After a core reset the applied copy, which only ``APPLY`` and the APB reset
+       change, is sent.
+     - ``test=core_reset`` (partial write before the reset)
