@@ -39,7 +39,8 @@ port                           dir   width           edge   budget (func)       
 
 Each field of a per-layer bus is packed with layer 0 in the low bits. With
 ``LAYERS = 6`` the block has 344 signal ports, 206 of them on the west edge. Every
-input is registered at the port, and ``dec_*`` and ``apb_rdata`` leave from registers.
+hit and seed input is registered at the port. The APB inputs pass one level of decode
+into the slave's registers. ``dec_*`` and the APB outputs leave from registers.
 In ``func`` the scan ports keep the hit and decision budgets (3.3 ns in, 4.2 ns out).
 
 Hit and seed streams

@@ -317,8 +317,9 @@ searched or not, forced close or not. When ``dec_valid`` is low, ``dec_first``,
 ``dec_last`` and ``dec_data`` are 0.
 
 Decisions wait in a queue of four entries. An entry is taken at the close and given
-back after its last word is sent. An event that closes with four entries taken sends
-nothing, is counted in ``DROPPED``, and sets ``dropped`` in the next decision word. A
+back after its last word is sent. An event that closes at edge t with four entries
+taken sends nothing, is counted in ``DROPPED``, and sets ``dropped`` in the first
+decision word sent at t + 4 or later. A
 decision word that falls due while an earlier event's records are leaving cuts them
 short. The record sent at the edge before the new decision word then carries
 ``dec_last``.
@@ -414,11 +415,15 @@ eight chains stitched by location. No chain ends on a synchronizer's first stage
 scan ports stand in the RTL with ``scan_out`` tied low.
 
 Clock gates stand in front of each layer's cone engine, the recentering unit, the
-cluster decision, the seed buffer and the register file.
+cluster decision and each of its four record banks, the seed buffer and the register
+file.
 
 Ports
 -----
 
 The ports, their widths, edges and budgets are listed in *Beaumaris-VTX interface*,
-section Ports. Every input is registered at the port, and ``dec_*`` and ``apb_rdata``
-leave from registers, so a port path holds one wire and one register.
+section Ports. Hit and seed inputs are registered at the port, and ``dec_*`` and the
+APB outputs leave from registers, so those port paths hold one wire and one register.
+The APB inputs pass one level of address decode into the slave's registers, because a
+register access ends in its first access cycle. The 8 ns input budget leaves 11.75 ns
+for that path.
