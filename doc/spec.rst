@@ -113,7 +113,8 @@ At every edge t the streams are handled first and the close second. For a stream
 a beat at t:
 
 1. In halt, the beat is dropped.
-2. If the stream had a beat at t - 1, the beat is dropped and flag ``rate`` is raised.
+2. If the stream had a beat at t - 1, taken or dropped, the beat is dropped and flag
+   ``rate`` is raised. Of three beats on consecutive edges only the first is taken.
 3. In late or resync, the beat is dropped. If it carries an end of event, the stream
    goes to run without a swap. From late this raises flag ``late``.
 4. In run, a hit is taken if the stream's fill select is not busy at t. Otherwise the
@@ -127,9 +128,11 @@ a beat at t:
    its first end of event at t. The stream records its ID, ends the open event, hands
    its lost bit to the event and clears it, and swaps (its fill select is inverted).
 
-A hit is taken into the fill select before the swap of the same beat. Flags ``rate``,
-``late`` and ``repeat`` are held and go to the next event that closes at or after the
-edge that raised them.
+A hit is taken into the fill select before the swap of the same beat. Because the
+streams are handled before the close, a beat at the close edge still finds the closing
+event's buffer free. Flags ``rate``, ``late`` and ``repeat`` are held and go to the
+next event that closes at or after the edge that raised them, and are lost with it if
+that event is dropped for a full queue.
 
 Close
 ~~~~~
@@ -150,7 +153,8 @@ therefore in time. At the close:
 * the event is not searched, and flag ``overrun`` is raised, when an earlier event's
   search is running at t;
 * the event is not searched, sends no decision and is counted in ``DROPPED`` when the
-  decision queue is full at t;
+  decision queue is full at t. Its flags are formed all the same, so it counts in
+  ``OVERRUNS`` when it carries ``lost`` or ``overrun``;
 * otherwise the event is searched.
 
 Search, clear and turnaround
@@ -163,7 +167,9 @@ t + 517 + 25P and later. An event that is not searched is cleared from t + 5 and
 X is free at t + 517, unless X was already busy at t, in which case the running clear
 covers it and nothing more is started. The turnaround of an event is the number of
 edges from its close until X is free (517 + 25P, or 517). Status register
-``TURNAROUND`` holds the longest since the core reset.
+``TURNAROUND`` holds the longest since the core reset and is updated when the buffer
+becomes free. ``FLAGGED`` counts when the decision word leaves, and ``EVENTS``,
+``DROPPED`` and ``OVERRUNS`` count at the close.
 
 Under the input contract the longest turnaround is 517 + 25 x 24 = 1,117 edges. A
 stream can swap into the buffer no earlier than 1,400 - 16 = 1,384 edges after the
@@ -176,7 +182,8 @@ The seed bank of index X holds the event's seeds in arrival order, seed index 0 
 Seeds after the eighth are dropped and flag ``seed_overflow`` is raised for the event
 that uses the bank. Seeds are searched in index order. An event with no seeds is
 searched with P = 0. A seed bank is emptied, its flag included, when the seed stream
-swaps into it.
+swaps into it. Flag ``seed_overflow`` is reported whether or not the event is
+searched.
 
 Passes
 ~~~~~~
@@ -217,8 +224,8 @@ reciprocal table so that the model matches the RTL bit for bit.
 * The new centre is ce' = clamp(ce + de, 0, 63) and cp' = clamp(cp + dp, 0, 63).
 
 The table entry R is 2^16 divided by the centre of the table interval, so the relative
-error of R is below 1/256 and an offset of at most 4 is off by at most 0.016 before
-rounding.
+error of R is below 1/128 and an offset of at most 4 is off by at most 0.032 before
+rounding. For example N = 67 and E = 236 give 3.496 against an exact 3.522.
 
 Stop rule
 ~~~~~~~~~
@@ -342,8 +349,9 @@ same copy, taken at its close. No event ever mixes two settings.
 
 A transfer is complete in the core between 2 and 12 ``clk`` cycles after the ``pclk``
 edge that ends the ``APPLY`` write, when ``pclk`` runs at 50 MHz and neither domain is
-in reset. Whether an event whose first end of event falls inside that window gets the
-new settings is free. Every later event does.
+in reset. A first end of event inside that window may load either the new or the old
+group into the next event's copy (free). A first end of event after it loads the new
+group.
 
 Resets
 ------
@@ -357,11 +365,11 @@ Core reset alone
 
 ``rst_n`` low drops the events in progress and the decisions waiting, returns the
 core's settings copies to their defaults, zeroes the status counters, and puts every
-stream in halt. The outputs ``dec_*`` are 0 during the reset. After the reset ends,
+stream in halt with no previous ID. The outputs ``dec_*`` are 0 during the reset. After the reset ends,
 all SRAMs are cleared together (512 cycles), because an SRAM has no reset and may hold
 counts from before the reset or from scan shift, and the APB slave sends its applied
 copy again. Once both have finished, the core waits for 16 consecutive edges with no
-end of event on any stream. It then loads both settings copies from the staging copy,
+end of event on any stream. It then loads both settings copies from the latest complete staging copy,
 gives every layer the time window of that copy, and puts every stream in resync, so that all streams take up again on the same event.
 The end of event that ends resync opens no event. The first complete event after it is
 processed as usual.
@@ -381,7 +389,7 @@ ends, the applied copy (the defaults) is sent, and the core applies it at the ne
 event as above while event processing goes on. The core's end of the handshake is also
 reset by ``presetn``. It takes ``presetn`` through a synchronizer on ``clk`` and uses it
 as a synchronous clear, and a staging copy that was loaded fewer than four cycles
-before that clear is discarded, so an APB reset in mid-transfer can neither leave a
+before that clear is discarded, while an older complete one is kept, so an APB reset in mid-transfer can neither leave a
 false request nor a staging copy with mixed bits.
 
 While ``presetn`` is low ``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are 0. An
