@@ -223,6 +223,12 @@ reciprocal table so that the model matches the RTL bit for bit.
   (an arithmetic shift), then clamped to -4 to 4. dp is formed from P alike.
 * The new centre is ce' = clamp(ce + de, 0, 63) and cp' = clamp(cp + dp, 0, 63).
 
+The RTL need not multiply. Since |E| <= 4N, each offset is fixed by comparing |E|,
+normalized to N's leading one, with four thresholds per table index (the smallest
+normalized |E| that gives an offset of 1, 2, 3 and 4), which are derived from R. The
+comparison gives the same de and dp as the formula for every N up to 8,505 and every
+|E| <= 4N.
+
 The table entry R is 2^16 divided by the centre of the table interval, so the relative
 error of R is below 1/128 and an offset of at most 4 is off by at most 0.032 before
 rounding. For example N = 67 and E = 236 give 3.496 against an exact 3.522.
@@ -250,7 +256,7 @@ stage    work                                      place
 3        layer totals to the recentering unit      cone engine to centre
 4        cross-layer adders, layer count           recentering
 5        normalize and reciprocal table            recentering
-6        multiply, new centre, stop test           recentering
+6        offsets, new centre, stop test            recentering
 7        next row address to every map buffer      centre to channels
 =======  ========================================  ======================
 

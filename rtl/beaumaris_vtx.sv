@@ -340,6 +340,7 @@ module beaumaris_vtx #(
     .seed_write_phi(seed_phi_pipe),
     .seed_empty(seed_empty),
     .seed_empty_index(seed_empty_index),
+    .search_running(search_running),
     .seed_bank(seed_bank),
     .seed_select(seed_select),
     .seed_count(seed_count),

@@ -131,26 +131,26 @@ module bvtx_cone_engine (
 
   // column j of the window within the word, weight j - 4 (column 0 is weight +4 in the second word)
   logic [63:0] doubled;
-  logic [3:0]  column0;
-  logic [3:0]  column1;
-  logic [3:0]  column2;
-  logic [3:0]  column3;
-  logic [3:0]  column5;
-  logic [3:0]  column6;
-  logic [3:0]  column7;
+  logic [14:0] column0;
+  logic [14:0] column1;
+  logic [14:0] column2;
+  logic [14:0] column3;
+  logic [14:0] column5;
+  logic [14:0] column6;
+  logic [14:0] column7;
   logic [14:0] column_right;
   logic [14:0] column_left;
 
   assign doubled = {masked, masked};
-  assign column0 = doubled[4*aligned_offset +: 4];
-  assign column1 = doubled[4*aligned_offset + 4 +: 4];
-  assign column2 = doubled[4*aligned_offset + 8 +: 4];
-  assign column3 = doubled[4*aligned_offset + 12 +: 4];
-  assign column5 = doubled[4*aligned_offset + 20 +: 4];
-  assign column6 = doubled[4*aligned_offset + 24 +: 4];
-  assign column7 = doubled[4*aligned_offset + 28 +: 4];
-  assign column_right = aligned_word ? 15'(column0) : 15'd0;
-  assign column_left = aligned_word ? 15'd0 : 15'(column0);
+  assign column0 = {11'd0, doubled[4*aligned_offset +: 4]};
+  assign column1 = {11'd0, doubled[4*aligned_offset + 4 +: 4]};
+  assign column2 = {11'd0, doubled[4*aligned_offset + 8 +: 4]};
+  assign column3 = {11'd0, doubled[4*aligned_offset + 12 +: 4]};
+  assign column5 = {11'd0, doubled[4*aligned_offset + 20 +: 4]};
+  assign column6 = {11'd0, doubled[4*aligned_offset + 24 +: 4]};
+  assign column7 = {11'd0, doubled[4*aligned_offset + 28 +: 4]};
+  assign column_right = aligned_word ? column0 : 15'd0;
+  assign column_left = aligned_word ? 15'd0 : column0;
 
   // carry-save trees
   function automatic int tree_rows(input int rows, input int level);
@@ -213,7 +213,7 @@ module bvtx_cone_engine (
   end
 
   // accumulators
-  // E and P are held in carry-save form, so stage 2 has no carry chain. Their single adder sits
+  // E and P are held in carry-save form, so stage 2 has no carry chain. their single adder sits
   // behind the registers, in the cycle that carries the totals to the recentering unit.
   logic [10:0] n_base;
   logic [10:0] n_sum;
@@ -259,8 +259,8 @@ module bvtx_cone_engine (
   assign p_base_carry = aligned_first ? 15'd0 : p_carry;
 
   assign p_tree[15*P_ROWS-1:0] = {15'd5,
-                                  ~(column_left << 2), ~15'(column3), ~(15'(column2) << 1), ~15'(column1), ~(15'(column1) << 1),
-                                  column_right << 2, 15'(column7), 15'(column7) << 1, 15'(column6) << 1, 15'(column5),
+                                  ~(column_left << 2), ~column3, ~(column2 << 1), ~column1, ~(column1 << 1),
+                                  column_right << 2, column7, column7 << 1, column6 << 1, column5,
                                   p_base_carry, p_base_save};
 
   always_ff @(posedge clk or negedge rst_n) begin

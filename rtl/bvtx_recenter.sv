@@ -48,14 +48,14 @@ module bvtx_recenter #(
   end
 
   // stage 3: layer totals
-  logic [LAYERS*11-1:0] level3_n;
-  logic [LAYERS*15-1:0] level3_e;
-  logic [LAYERS*15-1:0] level3_p;
+  logic [LAYERS*11-1:0] stage3_n;
+  logic [LAYERS*15-1:0] stage3_e;
+  logic [LAYERS*15-1:0] stage3_p;
 
   always_ff @(posedge clk) begin
-    level3_n <= layer_n;
-    level3_e <= layer_e;
-    level3_p <= layer_p;
+    stage3_n <= layer_n;
+    stage3_e <= layer_e;
+    stage3_p <= layer_p;
   end
 
   // stage 4: cross-layer sums and layer count
@@ -70,27 +70,27 @@ module bvtx_recenter #(
     sum_p = '0;
     sum_layers = '0;
     for (int layer = 0; layer < LAYERS; layer++) begin
-      sum_n = sum_n + 14'(level3_n[11*layer +: 11]);
-      sum_e = sum_e + {{2{level3_e[15*layer+14]}}, level3_e[15*layer +: 15]};
-      sum_p = sum_p + {{2{level3_p[15*layer+14]}}, level3_p[15*layer +: 15]};
-      sum_layers = sum_layers + 3'(level3_n[11*layer +: 11] >= layer_threshold);
+      sum_n = sum_n + 14'(stage3_n[11*layer +: 11]);
+      sum_e = sum_e + {{2{stage3_e[15*layer+14]}}, stage3_e[15*layer +: 15]};
+      sum_p = sum_p + {{2{stage3_p[15*layer+14]}}, stage3_p[15*layer +: 15]};
+      sum_layers = sum_layers + 3'(stage3_n[11*layer +: 11] >= layer_threshold);
     end
   end
 
-  logic [13:0] level4_n;
-  logic [16:0] level4_e;
-  logic [16:0] level4_p;
-  logic [2:0]  level4_layers;
+  logic [13:0] stage4_n;
+  logic [16:0] stage4_e;
+  logic [16:0] stage4_p;
+  logic [2:0]  stage4_layers;
 
   always_ff @(posedge clk) begin
-    level4_n <= sum_n;
-    level4_e <= sum_e;
-    level4_p <= sum_p;
-    level4_layers <= sum_layers;
+    stage4_n <= sum_n;
+    stage4_e <= sum_e;
+    stage4_p <= sum_p;
+    stage4_layers <= sum_layers;
   end
 
   // stage 5: normalize and reciprocal table
-  // The magnitudes of E and P are shifted left with N by 13 - L, so that every quotient is rounded at
+  // the magnitudes of E and P are shifted left with N by 13 - L, so that every quotient is rounded at
   // the same weight. |E| <= 4N < 2^(L+3), so a shifted magnitude fits in 16 bits.
   logic [3:0]  normalize;
   logic [5:0]  table_index;
@@ -100,18 +100,18 @@ module bvtx_recenter #(
   always_comb begin
     normalize = 4'd13;
     for (int position = 0; position < 14; position++) begin
-      if (level4_n[position]) begin
+      if (stage4_n[position]) begin
         normalize = 4'(13 - position);
       end
     end
   end
 
-  assign table_index = 6'((level4_n << normalize) >> 7);
-  assign magnitude_e = 16'(level4_e[16] ? 17'd0 - level4_e : level4_e) << normalize;
-  assign magnitude_p = 16'(level4_p[16] ? 17'd0 - level4_p : level4_p) << normalize;
+  assign table_index = 6'((stage4_n << normalize) >> 7);
+  assign magnitude_e = 16'(stage4_e[16] ? 17'd0 - stage4_e : stage4_e) << normalize;
+  assign magnitude_p = 16'(stage4_p[16] ? 17'd0 - stage4_p : stage4_p) << normalize;
 
-  // Entry k of a table row is the least shifted magnitude m with m * R >= (2k - 1) * 2^28, the
-  // rounding point of offset k. No entry is an exact quotient, so the same thresholds round
+  // entry k of a table row is the least shifted magnitude m with m * R >= (2k - 1) * 2^28, the
+  // rounding point of offset k. no entry is an exact quotient, so the same thresholds round
   // negative offsets towards minus infinity as the arithmetic shift does.
   logic [64*64-1:0] threshold_table;
   logic [63:0]      thresholds;
@@ -125,24 +125,24 @@ module bvtx_recenter #(
 
   assign thresholds = threshold_table[64*table_index +: 64];
 
-  logic [13:0] level5_n;
-  logic [15:0] level5_magnitude_e;
-  logic [15:0] level5_magnitude_p;
-  logic        level5_negative_e;
-  logic        level5_negative_p;
-  logic [63:0] level5_thresholds;
-  logic [2:0]  level5_layers;
-  logic        level5_empty;
+  logic [13:0] stage5_n;
+  logic [15:0] stage5_magnitude_e;
+  logic [15:0] stage5_magnitude_p;
+  logic        stage5_negative_e;
+  logic        stage5_negative_p;
+  logic [63:0] stage5_thresholds;
+  logic [2:0]  stage5_layers;
+  logic        stage5_empty;
 
   always_ff @(posedge clk) begin
-    level5_n <= level4_n;
-    level5_magnitude_e <= magnitude_e;
-    level5_magnitude_p <= magnitude_p;
-    level5_negative_e <= level4_e[16];
-    level5_negative_p <= level4_p[16];
-    level5_thresholds <= thresholds;
-    level5_layers <= level4_layers;
-    level5_empty <= level4_n == 14'd0;
+    stage5_n <= stage4_n;
+    stage5_magnitude_e <= magnitude_e;
+    stage5_magnitude_p <= magnitude_p;
+    stage5_negative_e <= stage4_e[16];
+    stage5_negative_p <= stage4_p[16];
+    stage5_thresholds <= thresholds;
+    stage5_layers <= stage4_layers;
+    stage5_empty <= stage4_n == 14'd0;
   end
 
   // stage 6: rounded offsets, clamped to -4 to 4
@@ -153,8 +153,8 @@ module bvtx_recenter #(
   logic       converged;
 
   for (genvar offset = 0; offset < 4; offset++) begin : g_compare
-    assign above_e[offset] = level5_magnitude_e >= level5_thresholds[16*offset +: 16];
-    assign above_p[offset] = level5_magnitude_p >= level5_thresholds[16*offset +: 16];
+    assign above_e[offset] = stage5_magnitude_e >= stage5_thresholds[16*offset +: 16];
+    assign above_p[offset] = stage5_magnitude_p >= stage5_thresholds[16*offset +: 16];
   end
 
   function automatic logic [3:0] step_index(input logic negative, input logic [3:0] above);
@@ -163,11 +163,11 @@ module bvtx_recenter #(
     step_index = negative ? 4'd4 - 4'(count) : 4'd4 + 4'(count);
   endfunction
 
-  assign step_e = step_index(level5_negative_e, above_e);
-  assign step_p = step_index(level5_negative_p, above_p);
+  assign step_e = step_index(stage5_negative_e, above_e);
+  assign step_p = step_index(stage5_negative_p, above_p);
   assign converged = !above_e[0] && !above_p[0];
 
-  // window of a pass: eta fields {centre, row 0 eta}, phi fields {centre, offset, words, words outside}
+  // pass window fields, eta {centre, row 0 eta} and phi {centre, offset, words, words outside}
   function automatic logic [13:0] eta_fields(input logic [5:0] eta);
     eta_fields = {eta, {2'b00, eta} - 8'd4};
   endfunction
@@ -198,7 +198,7 @@ module bvtx_recenter #(
   logic       pass_running;
   logic       loop_edge;
   logic [4:0] phase;
-  logic [3:0] seeds;
+  logic [3:0] seed_total;
   logic [3:0] next_seed;
   logic [2:0] seed_number;
   logic [1:0] seed_pass;
@@ -211,8 +211,8 @@ module bvtx_recenter #(
   assign seed_select = next_seed[2:0];
   assign search_active = search_start || active;
 
-  assign stop = level5_empty || seed_pass == 2'd2 || converged;
-  assign more_seeds = next_seed < seeds;
+  assign stop = stage5_empty || seed_pass == 2'd2 || converged;
+  assign more_seeds = next_seed < seed_total;
   assign begin_pass = search_start ? seed_count != 4'd0 : loop_edge && (!stop || more_seeds);
   assign end_search = search_start ? seed_count == 4'd0 : loop_edge && stop && !more_seeds;
 
@@ -283,7 +283,7 @@ module bvtx_recenter #(
   always_ff @(posedge clk) begin
     if (search_start) begin
       search_index <= search_start_index;
-      seeds <= seed_count;
+      seed_total <= seed_count;
       seed_number <= '0;
       seed_pass <= '0;
       search_passes <= seed_count == 4'd0 ? 5'd0 : 5'd1;
@@ -337,8 +337,8 @@ module bvtx_recenter #(
   always_ff @(posedge clk) begin
     if (loop_edge) begin
       cluster_seed <= seed_number;
-      cluster_multiplicity <= level5_n;
-      cluster_layers <= level5_layers;
+      cluster_multiplicity <= stage5_n;
+      cluster_layers <= stage5_layers;
       cluster_eta <= moved_eta_fields[13:8];
       cluster_phi <= moved_phi_fields[16:11];
     end
