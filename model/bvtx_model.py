@@ -388,13 +388,36 @@ def restart_edge(eoe_edges, finish):
         edge += 1
 
 
+def held_transfer(case, rise):
+    # the transfer that an APB reset still low at the rise of rst_n holds back, which the
+    # restart waits for
+    low = False
+    for op in case.apb:
+        release = (op.kind == "presetn" and op.level == 1) or op.release_presetn
+        if not (release or (op.kind == "presetn" and op.level == 0)):
+            continue
+        if op.start <= rise <= op.end:
+            raise ModelError(f"presetn changes at {op.start}..{op.end}, with the rise of rst_n at {rise}")
+        if op.end < rise:
+            low = not release
+        elif low and release:
+            return op.start + TRANSFER_RANGE[0], op.end + RESEND_EDGES
+    if low:
+        raise ModelError(f"presetn is still low at the end of the run after the rise of rst_n at {rise}")
+    return None
+
+
 def restart_classes(case, rise):
     # restart points that lead to different outcomes; one bit early and late for slack
     eoe = port_eoe_edges(case)
     beat_edges = sorted({b.edge for b in case.beats if b.valid or b.eoe})
     classes = {}
-    for delay in range(RESTART_RANGE[0] - 1, RESTART_RANGE[1] + 2):
-        resume = restart_edge(eoe, rise + delay)
+    first, last = rise + RESTART_RANGE[0] - 1, rise + RESTART_RANGE[1] + 1
+    held = held_transfer(case, rise)
+    if held is not None:
+        first, last = max(first, held[0]), max(last, held[1])
+    for finish in range(first, last + 1):
+        resume = restart_edge(eoe, finish)
         following = next((e for e in beat_edges if e >= resume), None)
         classes.setdefault(following, resume)
     return sorted(classes.values())

@@ -18,9 +18,10 @@ RESET_RISE = 200
 SYNC_EDGE = 820
 SPACING = 1400
 
-RUNS = ["workload", "contract", "boundary", "map_edges", "settings", "overrun", "core_reset", "apb_reset"]
+RUNS = ["workload", "contract", "boundary", "map_edges", "settings", "overrun", "core_reset", "apb_reset",
+        "test_mode"]
 
-KIND_RST, KIND_APB, KIND_END, KIND_PRESETN, KIND_IDLE, KIND_CHECK = 1, 2, 3, 4, 5, 6
+KIND_RST, KIND_APB, KIND_END, KIND_PRESETN, KIND_IDLE, KIND_CHECK, KIND_TEST = 1, 2, 3, 4, 5, 6, 7
 
 
 class Builder:
@@ -114,10 +115,11 @@ class Builder:
             edge += 45
         return edge
 
-    def case(self, end, event_cycles=False):
+    def case(self, end, event_cycles=False, test_mode=False):
         self.beats.sort(key=lambda b: (b.edge, b.stream))
         case = Case(self.name, self.beats, self.resets, self.apb, end, check_from=20)
         case.event_cycles = event_cycles
+        case.test_mode = test_mode
         return case
 
 
@@ -257,6 +259,8 @@ def write_case(directory, case, expectation):
         control.append((edge, 0, hex_line(ctrl_word(edge, KIND_RST, level), 40)))
     control.append((case.check_from, 1, hex_line(ctrl_word(case.check_from, KIND_CHECK, 0), 40)))
     control.append((case.end, 9, hex_line(ctrl_word(case.end, KIND_END, int(case.event_cycles)), 40)))
+    if case.test_mode:
+        control.append((0, 0, hex_line(ctrl_word(0, KIND_TEST, 1), 40)))
     control.sort(key=lambda item: (item[0], item[1]))
     lines = [item[2] for item in control]
     for index, op in enumerate(case.apb):
@@ -599,7 +603,7 @@ def map_edges():
     b = Builder("map_edges", 4)
     start(b)
     rng = b.rng
-    c = closes(SYNC_EDGE + SPACING, 10)
+    c = closes(SYNC_EDGE + SPACING, 12)
 
     # seeds on the corners and edges, clusters pulled against the border
     seeds = [(0, 0), (0, 63), (63, 0), (63, 63), (0, 31), (31, 0), (63, 30), (31, 63)]
@@ -690,7 +694,34 @@ def map_edges():
         for stream in range(STREAMS):
             if not ({edge - 1, edge, edge + 1} & b.taken[stream]) and edge % 3 == 0:
                 b.noise(edge, stream)
-    edge = b.status(c[9] + 1200)
+
+    # reads outside the map right after an in-map read with counts
+    # an outside read counts nothing, whatever word the SRAM output still holds. the words are
+    # read past the last phi word and, after a pass ending on a word with counts, below eta 0.
+    seeds = [(31, 63), (40, 62), (50, 18), (1, 20)]
+    hits = {}
+    for layer in range(LAYERS):
+        items = [(31, 63, 6)] * 6 + [(30, 63, 6)] * 3 + [(32, 63, 6)] * 3 + [(31, 62, 6)] * 2
+        items += [(40, 62, 6)] * 6 + [(39, 62, 6)] * 3 + [(41, 62, 6)] * 3 + [(40, 61, 6)] * 2 + [(40, 63, 6)] * 2
+        items += ring(50, 18, 2, 6)
+        items += [(0, 20, 6)] * 3 + [(1, 20, 6)] * 6 + [(2, 20, 6)] * 3 + [(1, 19, 6)] * 2 + [(1, 21, 6)] * 2
+        if layer == 3:
+            items += [(31, 58, 6)] * 15 + [(29, 58, 6)] * 8 + [(40, 58, 6)] * 5 + [(54, 18, 6)] * 15
+        rng.shuffle(items)
+        hits[layer] = items
+    b.event(c[10], 0x50B, hits, seeds)
+
+    # a multiplicity above 2,048 with a small negative phi moment in the second pass
+    hits = {}
+    for layer in range(LAYERS):
+        items = []
+        for eta in range(38, 43):
+            for phi in range(38, 43):
+                items += [(eta, phi, 7)] * (13 if phi == 42 else 15)
+        rng.shuffle(items)
+        hits[layer] = items
+    b.event(c[11], 0x50C, hits, [(40, 38)])
+    edge = b.status(c[11] + 1200)
     return b.case(edge + 60)
 
 
@@ -866,6 +897,21 @@ def core_reset():
         hits = {layer: [(ee, p, rng.randrange(16)) for ee, p, _ in items] for layer, items in hits.items()}
         b.event(e[k], 0x820 + k, hits, seeds)
     edge = b.status(e[-1] + 1200)
+
+    # third core reset inside an APB reset that ends after the clear, so the restart waits for
+    # the transfer, and an end of event before it is dropped in halt
+    low = edge + 100
+    rise = low + 40
+    b.resets += [(low, 0), (rise, 1)]
+    b.op("presetn", edge=low - 60, level=0)
+    b.op("presetn", edge=rise + 700, level=1)
+    for s in range(STREAMS):
+        b.beat(rise + 600, s, 0, 1, bcid=0x8FC)
+    f = [rise + 1000 + SPACING * k for k in range(4)]
+    for k in range(4):
+        hits, seeds = probe(rng, 4, k + 4, per_layer=14)
+        b.event(f[k], 0x830 + k, hits, seeds)
+    edge = b.status(f[-1] + 1200)
     return b.case(edge + 60)
 
 
@@ -896,10 +942,26 @@ def apb_reset():
     b.op("idle", cycles=5)
     b.op("write", addr=WINDOW, data=0x0D03, release_presetn=True)
     b.read(WINDOW)
+    b.read(WINDOW)
     b.read(EVENTS, c[3] + 700)
     edge = b.settings(Settings(tmin=3, tmax=13, multiplicity=7, layer_count_threshold=4), c[3] + 800)
     edge = b.status(c[7] + 1200)
     return b.case(edge + 60)
+
+
+def test_mode():
+    # test_mode is 1 from the start, with both resets low, so the APB side runs on clk
+    b = Builder("test_mode", 10)
+    b.op("presetn", 1, level=1)
+    b.read(WINDOW, 260)
+    b.read(MASK0)
+    b.write(WINDOW, 0x0B02, 320)
+    b.read(WINDOW)
+    b.write(MULTIPLICITY, 11)
+    b.read(MULTIPLICITY)
+    b.read(EVENTS, 420)
+    b.read(CONTROL)
+    return b.case(600, test_mode=True)
 
 
 def fourstate(directory):
@@ -956,6 +1018,7 @@ def run_cases(names, directory):
         "overrun": overrun,
         "core_reset": core_reset,
         "apb_reset": apb_reset,
+        "test_mode": test_mode,
     }
     for name in names:
         case = builders[name]()

@@ -15,11 +15,13 @@ module beaumaris_vtx_tb;
   localparam int KIND_PRESETN = 4;
   localparam int KIND_IDLE = 5;
   localparam int KIND_CHECK = 6;
+  localparam int KIND_TEST = 7;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
 
   logic [LAYERS-1:0] hit_valid = '0;
   logic [LAYERS-1:0] hit_eoe = '0;
@@ -77,7 +79,7 @@ module beaumaris_vtx_tb;
     .apb_rdata(apb_rdata),
     .apb_ready(apb_ready),
     .apb_slverr(apb_slverr),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out)
@@ -95,6 +97,7 @@ module beaumaris_vtx_tb;
   int control_count = 0;
   int expect_count = 0;
   bit loaded = 1'b0;
+  bit test_run = 1'b0;
 
   // results
 
@@ -135,10 +138,18 @@ module beaumaris_vtx_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // in a test mode run clk replaces pclk, so pclk stays low and the bus is driven on clk
   initial begin
-    #3.7;
-    forever #10.0 pclk = ~pclk;
+    wait (loaded);
+    if (!test_run) begin
+      #3.7;
+      forever #10.0 pclk = ~pclk;
+    end
   end
+
+  logic bus_clk;
+
+  assign bus_clk = test_run ? clk : pclk;
 
   // loading
 
@@ -182,7 +193,10 @@ module beaumaris_vtx_tb;
         end_edge = int'(control[i][159:140]);
         print_event_cycles = control[i][128];
       end
+      if (int'(control[i][139:136]) == KIND_TEST) test_run = 1'b1;
     end
+    // both resets are still low here
+    test_mode = test_run;
     loaded = 1'b1;
   end
 
@@ -303,7 +317,7 @@ module beaumaris_vtx_tb;
         check_outputs(port_edge, expect_index);
 
       while (control_index <= control_count && int'(control[control_index][159:140]) <= port_edge
-             && int'(control[control_index][139:136]) inside {KIND_RST, KIND_END, KIND_CHECK}) begin
+             && int'(control[control_index][139:136]) inside {KIND_RST, KIND_END, KIND_CHECK, KIND_TEST}) begin
         logic [159:0] item;
         item = control[control_index];
         case (int'(item[139:136]))
@@ -403,28 +417,56 @@ module beaumaris_vtx_tb;
     if (write) label = $sformatf("apb op %0d (write %03x)", number, addr);
     else label = $sformatf("apb op %0d (read %03x)", number, addr);
 
-    apb_sel = 1'b1;
-    apb_enable = 1'b0;
-    apb_write = write;
-    apb_addr = addr;
-    apb_wdata = write ? data : '0;
-    if (flags[4]) begin
-      presetn = 1'b1;
-      apb_checking = 1'b1;
-    end
-    @(posedge pclk);
-    @(negedge pclk);
-    apb_enable = 1'b1;
-    cycles = 1;
-    while (!apb_ready) begin
-      if (cycles > 400) begin
-        fail($sformatf("%s never completed", label));
-        return;
+    if (test_run) begin
+      // a master on clk, which drives 1 ns after a rising edge and samples apb_ready 1 ns before
+      // the edge that ends each access cycle, where the slave samples it
+      @(posedge clk);
+      #1;
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = write;
+      apb_addr = addr;
+      apb_wdata = write ? data : '0;
+      @(posedge clk);
+      #1;
+      apb_enable = 1'b1;
+      read_ending = !write;
+      cycles = 1;
+      @(negedge clk);
+      #(period_ns / 2.0 - 1.0);
+      while (!apb_ready) begin
+        if (cycles > 400) begin
+          fail($sformatf("%s never completed", label));
+          return;
+        end
+        @(negedge clk);
+        #(period_ns / 2.0 - 1.0);
+        cycles++;
       end
+    end else begin
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = write;
+      apb_addr = addr;
+      apb_wdata = write ? data : '0;
+      if (flags[4]) begin
+        presetn = 1'b1;
+        apb_checking = 1'b1;
+      end
+      @(posedge pclk);
       @(negedge pclk);
-      cycles++;
+      apb_enable = 1'b1;
+      cycles = 1;
+      while (!apb_ready) begin
+        if (cycles > 400) begin
+          fail($sformatf("%s never completed", label));
+          return;
+        end
+        @(negedge pclk);
+        cycles++;
+      end
+      read_ending = !write;
     end
-    read_ending = !write;
 
     if (cycles < access_min || cycles > access_max)
       fail($sformatf("%s completed in access cycle %0d, allowed %0d to %0d", label, cycles, access_min, access_max));
@@ -450,6 +492,13 @@ module beaumaris_vtx_tb;
       if (flags[5] && addr == 12'h04C) turnaround_figure = int'(apb_rdata[10:0]);
       if (flags[5] && addr == 12'h050) overruns_figure = int'(apb_rdata[15:0]);
     end
+
+    // the slave sees the access end on the next edge, and the next setup comes after an idle one
+    if (test_run) begin
+      @(posedge clk);
+      #1;
+      bus_idle();
+    end
   endtask
 
   initial begin
@@ -466,7 +515,7 @@ module beaumaris_vtx_tb;
       chained = item[135];
       if (!chained) begin
         if (active) begin
-          @(negedge pclk);
+          @(negedge bus_clk);
           bus_idle();
           read_ending = 1'b0;
           active = 1'b0;
@@ -475,7 +524,7 @@ module beaumaris_vtx_tb;
       end
       // an access set up with the rise of rst_n is sampled at the first pclk edge after it
       if (kind == KIND_APB && item[134]) wait (rst_n === 1'b1);
-      else @(negedge pclk);
+      else @(negedge bus_clk);
       read_ending = 1'b0;
       if (active && kind != KIND_APB) bus_idle();
       active = 1'b0;
@@ -484,7 +533,7 @@ module beaumaris_vtx_tb;
           presetn = item[128];
           if (presetn) apb_checking = 1'b1;
         end
-        KIND_IDLE: repeat (int'(item[79:64])) @(negedge pclk);
+        KIND_IDLE: repeat (int'(item[79:64])) @(negedge bus_clk);
         KIND_APB: begin
           access(item, i);
           active = 1'b1;
@@ -493,7 +542,7 @@ module beaumaris_vtx_tb;
       endcase
     end
     if (active) begin
-      @(negedge pclk);
+      @(negedge bus_clk);
       bus_idle();
       read_ending = 1'b0;
     end
@@ -505,7 +554,7 @@ module beaumaris_vtx_tb;
   initial begin
     wait (loaded);
     forever begin
-      @(negedge pclk);
+      @(negedge bus_clk);
       #1;
       if (apb_checking && !presetn) begin
         if (apb_ready || apb_slverr || apb_rdata != '0)
