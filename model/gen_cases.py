@@ -836,7 +836,18 @@ def overrun():
     light(v + 1408, 0x725, 8, early=v + 100)
     light(v + 2808, 0x726, 9)
     light(v + 4208, 0x727, 10)
-    edge = b.status(v + 4208 + 1200)
+
+    # seeds of the next event arrive during a full search, which it closes just after
+    w = v + 5608
+    busy(w, 0x730)
+    hits, seeds = probe(rng, 3, 11)
+    ends = {s: w + 598 + 2 * s for s in range(LAYERS)}
+    ends[SEED_STREAM] = w + 596
+    b.event(w + 610, 0x731, hits, [], ends=ends, early=w + 20)
+    for j, (eta, phi) in enumerate(seeds):
+        b.beat(w + 300 + 2 * j, SEED_STREAM, 1, 0, eta, phi, 0)
+    light(w + 2100, 0x732, 12)
+    edge = b.status(w + 2100 + 1200)
     return b.case(edge + 60)
 
 

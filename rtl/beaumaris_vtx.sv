@@ -153,6 +153,7 @@ module beaumaris_vtx #(
   logic search_start_index;
   logic [116:0] search_settings;
   logic search_running;
+  logic search_running_index;
   logic queue_full;
   logic decision_flagged;
   logic event_close;
@@ -194,6 +195,7 @@ module beaumaris_vtx #(
     .search_start_index(search_start_index),
     .search_settings(search_settings),
     .search_running(search_running),
+    .search_running_index(search_running_index),
     .queue_full(queue_full),
     .decision_flagged(decision_flagged),
     .event_close(event_close),
@@ -341,6 +343,7 @@ module beaumaris_vtx #(
     .seed_empty(seed_empty),
     .seed_empty_index(seed_empty_index),
     .search_running(search_running),
+    .search_running_index(search_running_index),
     .seed_bank(seed_bank),
     .seed_select(seed_select),
     .seed_count(seed_count),

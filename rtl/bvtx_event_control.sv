@@ -28,6 +28,7 @@ module bvtx_event_control #(
   output logic search_start_index,
   output logic [116:0] search_settings,
   output logic search_running,
+  output logic search_running_index,
 
   input  logic queue_full,
   input  logic decision_flagged,
@@ -408,6 +409,7 @@ module bvtx_event_control #(
   assign search_start = pipe_search_q[3];
   assign search_start_index = pipe_index_q[3];
   assign search_running = search_running_q;
+  assign search_running_index = searching_index_q;
 
   // clear sequencers, one per buffer index
   logic [1:0] clear_go;

@@ -8,6 +8,7 @@ module bvtx_seed_buffer (
   input  logic       seed_empty,
   input  logic       seed_empty_index,
   input  logic       search_running,
+  input  logic       search_running_index,
   input  logic       seed_bank,
   input  logic [2:0] seed_select,
   output logic [3:0] seed_count,
@@ -33,7 +34,8 @@ module bvtx_seed_buffer (
     assign count_next = taken && !fill[3] ? fill + 4'd1 : fill;
 
     // the search reads the count held from the close of its event. the seed stream may swap back
-    // into the bank before the search starts, and that empty must not reach the search.
+    // into the bank before the search starts, and that empty must not reach the search. the
+    // other bank keeps following its count, since the next event's seeds arrive during a search.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counts[4*bank +: 4] <= '0;
@@ -41,7 +43,7 @@ module bvtx_seed_buffer (
         seed_overflow[bank] <= 1'b0;
       end else begin
         counts[4*bank +: 4] <= count_next;
-        if (!search_running) begin
+        if (!(search_running && search_running_index == 1'(bank))) begin
           held_counts[4*bank +: 4] <= count_next;
         end
         if (taken && fill[3]) begin
