@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-LAYERS = 6
+LAYERS = 5
 SEED_STREAM = LAYERS
 STREAMS = LAYERS + 1
 

@@ -1,5 +1,5 @@
 module beaumaris_vtx #(
-  parameter int LAYERS = 6
+  parameter int LAYERS = 5
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,5 +1,5 @@
 module bvtx_event_control #(
-  parameter int LAYERS = 6
+  parameter int LAYERS = 5
 ) (
   input  logic clk,
   input  logic rst_n,

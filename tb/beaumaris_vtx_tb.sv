@@ -2,7 +2,7 @@
 
 module beaumaris_vtx_tb;
 
-  localparam int LAYERS = 6;
+  localparam int LAYERS = 5;
   localparam int SEED_STREAM = LAYERS;
   localparam int MAX_BEATS = 131072;
   localparam int MAX_CONTROL = 1024;

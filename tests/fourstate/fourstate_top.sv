@@ -2,7 +2,7 @@
 
 module fourstate_top;
 
-  localparam int LAYERS = 6;
+  localparam int LAYERS = 5;
   localparam int MAX_WORDS = 4096;
 
   localparam int KIND_RST = 1;
