@@ -673,6 +673,14 @@ def map_edges():
     b.beat(c[7] - 199, 1, 1, 0, seeds[0][0], seeds[0][1], 5, rate=True)
     for edge in (c[7] - 250, c[7] - 249, c[7] - 248):
         b.beat(edge, 4, 1, 0, seeds[1][0], seeds[1][1], 5, rate=True)
+
+    # a lone rate breach on each of the other layers, one event each
+    for layer, close in ((0, c[4]), (2, c[5]), (3, c[6])):
+        edge = close - 180
+        while {edge - 1, edge, edge + 1, edge + 2} & b.taken[layer]:
+            edge -= 3
+        b.beat(edge, layer, 1, 0, 40, 40, 5)
+        b.beat(edge + 1, layer, 1, 0, 40, 40, 5, rate=True)
     b.beat(c[7] - 301, SEED_STREAM, 1, 0, 33, 33, 0)
     b.beat(c[7] - 300, SEED_STREAM, 1, 0, 34, 34, 0, rate=True)
 
