@@ -1,0 +1,73 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export BVTX_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = beaumaris_vtx
+export DESIGN_NICKNAME = beaumaris_vtx
+export PLATFORM = ihp-sg13g2
+
+# sram views
+SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+# synthesis maps against the slow corner, where setup binds
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(BVTX_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(BVTX_ROOT)/constraints/beaumaris_vtx_func.sdc
+export BVTX_SDC = $(SDC_FILE)
+# Each unit keeps its module. Flat synthesis merged the six layers' equal registers into
+# one, which then drove every layer across the die.
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
+export BVTX_UTILIZATION = 0.53
+export BVTX_ASPECT = 2.0
+export BVTX_CORE_MARGIN = 30.24
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export BVTX_CHANNEL_UNITS ?= *.u_map[./]* *.u_ingest[./]*
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export BVTX_SCAN_CHAINS = 8
+export BVTX_SYNC_FIRST_STAGE = *first_stage*
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/test_nets.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/supply_connect.tcl

@@ -1,0 +1,38 @@
+FLOW_DIR_MK := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_WORK ?= build/flow
+FLOW_CORES ?= 8
+FLOW_ARGS ?=
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beaumaris_vtx/base
+FLOW_STAGE = python3 $(FLOW_DIR_MK)/stage.py --work $(FLOW_WORK) --cores $(FLOW_CORES)
+
+# Every stage restarts from the saved database of the stage before and runs again only
+# when the content of its inputs has changed.
+.PHONY: synth floorplan place cts route final flow-ci flow-image
+
+synth:
+	$(FLOW_STAGE) synth $(FLOW_ARGS)
+
+floorplan: synth
+	$(FLOW_STAGE) floorplan $(FLOW_ARGS)
+
+place: floorplan
+	$(FLOW_STAGE) place $(FLOW_ARGS)
+
+cts: place
+	$(FLOW_STAGE) cts $(FLOW_ARGS)
+
+route: cts
+	$(FLOW_STAGE) route $(FLOW_ARGS)
+
+final: route
+	$(FLOW_STAGE) final $(FLOW_ARGS)
+
+# placed design against both modes' constraints, its macros, supply, floorplan and scan
+flow-ci: place
+	$(FLOW_STAGE) check --mode func $(FLOW_ARGS)
+	$(FLOW_STAGE) check --mode shift $(FLOW_ARGS)
+	python3 scripts/floorplan_check.py --odb $(FLOW_RESULTS)/3_place.odb
+
+flow-image: place
+	BVTX_ODB=$(FLOW_RESULTS)/3_place.odb BVTX_IMAGE=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR_MK)/layout_image.tcl

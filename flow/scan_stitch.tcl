@@ -1,0 +1,112 @@
+# scan chains by location
+# The flops are ordered along a Hilbert curve over the core and cut into equal chains,
+# so each chain covers one compact region. Each chain ends on a flop clocked straight
+# from clk, so scan_out is timed in the core domain in functional mode, and never on a
+# synchronizer's first stage, whose output must reach only the second stage.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set chain_count $::env(BVTX_SCAN_CHAINS)
+set first_stage $::env(BVTX_SYNC_FIRST_STAGE)
+
+proc hilbert_index {order x y} {
+  set index 0
+  for {set size [expr {1 << ($order - 1)}]} {$size > 0} {set size [expr {$size >> 1}]} {
+    set rx [expr {($x & $size) > 0}]
+    set ry [expr {($y & $size) > 0}]
+    set index [expr {$index + $size * $size * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$size - 1 - $x}]
+        set y [expr {$size - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+set order 10
+set span [expr {max([$core dx], [$core dy])}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set grid_x [expr {min(1023, max(0, ($x - [$core xMin]) * 1024 / $span))}]
+  set grid_y [expr {min(1023, max(0, ($y - [$core yMin]) * 1024 / $span))}]
+  lappend flops [list [hilbert_index $order $grid_x $grid_y] $inst]
+}
+set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+set total [llength $flops]
+if {$total < $chain_count} {
+  utl::error FLW 921 "$total scan flops for $chain_count chains"
+}
+
+# the port that clocks a flop, through clock gates and buffers; empty behind a mux
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set next [$cell findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$cell findITerm A]
+    }
+    if {$next eq "NULL"} break
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  set pin [$inst findITerm Q]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lrange $flops $first $last]
+
+  # move the last flop that may end the chain to the end
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $members $index]
+    if {![string match $first_stage [$inst getName]] && [clock_root $inst] eq "clk"} break
+  }
+  if {$index < 0} {
+    utl::error FLW 922 "scan chain $chain holds no flop clocked from clk outside a synchronizer"
+  }
+  set tail [lindex $members $index]
+  set members [concat [lreplace $members $index $index] [list $tail]]
+
+  # scan_in to the first flop
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $net
+  }
+  foreach inst $members {
+    [$inst findITerm SCD] connect $net
+    set net [output_net $inst]
+  }
+
+  # last flop to scan_out; the tie that held the port low goes with its net
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
+    odb::dbNet_destroy $old
+  }
+  puts "scan: chain $chain holds [llength $members] flops, ends on [$tail getName]"
+}

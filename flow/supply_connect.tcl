@@ -1,0 +1,2 @@
+# cells added by repair, the clock tree or fill join the supply nets
+global_connect
