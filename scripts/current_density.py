@@ -297,6 +297,8 @@ def check_vias(net, layer, rows, arrays, limit, units, scale, allowed_share):
     index = Index(round(BUCKET_UM * units))
     for array in arrays:
         index.add(array.hull, array, reach=round(reach))
+
+    # rows onto the nearest array
     for row in rows:
         _, start, end, _ = row
         near = [(max(distance(start[1:], array.hull), distance(end[1:], array.hull)), position, array)
@@ -334,12 +336,15 @@ def check_vias(net, layer, rows, arrays, limit, units, scale, allowed_share):
 
 def check_net(net, rows, order, kinds, limits, wires, arrays, units, scale, allowed_share):
     """Per layer: (segments, worst ratio, words)."""
+
+    # wires by layer, vias by cut layer
     groups = defaultdict(list)
     for row in rows:
         number, start, end, _ = row
         for point in (start, end):
             if point[0] not in kinds or kinds[point[0]] != "ROUTING":
-                raise Unreadable(f"{net}.current.csv line {number}: {point[0]} is no routing layer of the technology LEF")
+                raise Unreadable(f"{net}.current.csv line {number}: {point[0]} is no routing layer "
+                                 f"of the technology LEF")
         if start[0] == end[0]:
             groups[start[0]].append(row)
             continue
@@ -348,6 +353,7 @@ def check_net(net, rows, order, kinds, limits, wires, arrays, units, scale, allo
             raise Unreadable(f"{net}.current.csv line {number}: no single cut layer joins {start[0]} and {end[0]}")
         groups[order[low + 1]].append(row if order.index(start[0]) == low else (number, end, start, row[3]))
 
+    # worst of each layer
     results = {}
     for layer in sorted(groups, key=order.index):
         if layer not in limits:
