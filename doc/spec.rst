@@ -432,6 +432,115 @@ Clock gates stand in front of each layer's cone engine, the recentering unit, th
 cluster decision and each of its four record banks, the seed buffer and the register
 file.
 
+Size
+----
+
+The size follows the number of layers. The first synthesis of the RTL (run
+``synth-layers``, see the run records) gives these counts of logic cells, buffers and
+ties left out.
+
+======  ==============  ======
+LAYERS  logic cells     SRAMs
+======  ==============  ======
+5       33,567          10
+6       37,201          12
+7       40,858          14
+======  ==============  ======
+
+Five layers come nearest the planned 31,000 cells, so ``LAYERS = 5`` is the
+implemented size and the corrected planned size is 33,600 logic cells with ten SRAMs.
+A layer costs about 3,650 cells: a cone engine of 2,090, a map buffer of 540 with its
+two SRAM wrappers, an ingest of 370, and its share of event control. The fixed part is
+led by the cluster decision (7,030 cells, 1,588 flops, most of them the queue's record
+storage), event control (4,800) and recentering (3,470).
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle sized from the synthesized area at a starting utilization
+of 53%. Each layer's two SRAMs form a pair, the upper one in R0 and the lower one in MX,
+so both pin edges face a horizontal channel between them. The pairs of the first
+``ceil(LAYERS / 2)`` layers form a north row flush with the north core edge, the rest a
+south row flush with the south core edge, and the pairs of each row are spread evenly
+over the width. A macro-free middle band runs the width of the core between the rows.
+
+The numbers below are those of the placement run ``place-5`` (see the run records).
+
+==========================  ===========================================================
+item                        derivation
+==========================  ===========================================================
+cell area                   513,564 um2 without the buffers that ABC inserts
+SRAM area                   10 x 416.64 x 191.34 = 797,199 um2
+core area                   (513,564 + 797,199) / 0.53 = 2,473,138 um2
+core width                  sqrt(2 x 2,473,138) = 2,223.98, rounded up to the 0.48 um
+                            site pitch, 2,224.32 um
+core height                 1,112.16 um, rounded up to 295 rows of 3.78 um, 1,115.10 um
+die                         30.24 um margin for the supply ring, 2,284.80 x 1,175.58 um
+channel                     read registers, port muxes and ingest of one layer
+                            (20,236 um2) and 2,500 um2 for the SRAM inputs' hold cells,
+                            at 0.60 density over the 416.64 um SRAM width, plus 7.56 um
+                            pin keep-outs on both sides, rounded up to 29 rows, 109.62 um
+pair                        2 x 191.34 + 109.62 = 492.30 um
+middle band                 1,115.10 - 2 x 492.30 = 130.50 um
+gaps                        north row (layers 0 to 2) 243.60 um, south row (layers 3
+                            and 4) 463.68 um
+keep-outs                   5 um around each SRAM, 7.56 um on its pin edge, 20 um soft
+                            blockages at each channel mouth
+==========================  ===========================================================
+
+The cone engine of each layer sits at the open ends of its channel and reaches into the
+gaps and the band, so the read data never crosses a macro. Recentering, event control,
+the seed buffer and the cluster decision share the middle band and the gaps. The hit
+and seed pins are on the west edge, the decision pins on the east edge, ``clk`` and
+``rst_n`` on the west edge at the height of the band, the APB pins on the south edge
+west of the south row and the scan pins on the south edge east of it.
+
+Power grid
+----------
+
+Each rail has five TopMetal2 pins on the north side of the core ring, evenly spaced at
+x = W (2k + 1) / 10 of the die width W. The grid is a ring of 10 um on TopMetal1 and
+TopMetal2, TopMetal1 straps of 10 um at a 100 um pitch per rail that carry the current
+south, TopMetal2 straps of 12 um at an 80 um pitch (power only), Metal5 straps of 2 um
+at a 20 um pitch over each SRAM crossing its Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``), and Metal1 rails along the rows. Signals may use TopMetal1
+between its straps, which take a fifth of the layer for both rails.
+
+The static drop is limited to 2% per rail at 1.25 times the peak workload's power.
+Static drop scales with the current, so the peak workload's own drop is held to
+2% / 1.25 = 1.6% of 1.2 V, which is 19.2 mV. Current density is held to 70% of the
+technology LEF's DC limit at 1.25 times the same currents. The limits (mA per um of
+width, or per cut) are 1 on Metal1, 2 on Metal2 to Metal5, 15 on TopMetal1, 16 on
+TopMetal2, 0.4 on Via1 to Via4, 1.4 on TopVia1 and 10 on TopVia2.
+
+Timing budget
+-------------
+
+Every target is at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty
+0.25 ns and hold uncertainty 0.05 ns. Hold is also checked at the fast corner.
+
+=================================  ===================================================
+path                               budget
+=================================  ===================================================
+SRAM read to read register         8.333 - 0.25 - 6.45 x 1.05 = 1.31 ns for wire and
+                                   setup
+hit input to port register         8.333 - 3.3 - 0.25 = 4.78 ns
+seed input to port register        8.333 - 3.75 - 0.25 = 4.33 ns
+register to ``dec_*``              8.333 - 4.2 - 0.25 = 3.88 ns
+APB input to slave register        20 - 8 - 0.25 = 11.75 ns
+recentering stages 3 and 7         one period for the wire between the band and the
+                                   channels, up to about 1.2 mm
+=================================  ===================================================
+
+The SRAM inputs need 0.82 to 0.96 ns of hold at the slow corner and up to 0.34 ns at
+the fast one (kit Liberty), so the slow corner binds the hold repair on the SRAM input
+pins, and room for the delay cells is kept in each channel.
+
+Crossings between ``clk`` and ``pclk`` go through synchronizers and are bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
+``set_false_path -hold``. Both resets are bounded to one period of their own clock.
+There are no multicycle paths.
+
 Ports
 -----
 
