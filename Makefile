@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/beaumaris_vtx.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage early fourstate cases ci signoff views clean
+.PHONY: all bench mutants coverage fourstate cases ci signoff views
 
 all: final
 
@@ -26,5 +26,19 @@ fourstate:
 ci:
 	bash scripts/ci_checks.sh
 
-signoff: final
-	signoff run $(CONFIG) -j $(JOBS)
+signoff: final views
+	JOBS=$(JOBS) bash scripts/signoff_all.sh
+
+# hand-off views of the routed block
+VIEWS := build/views
+FINAL := build/flow/results/ihp-sg13g2/beaumaris_vtx/base
+
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  BVTX_ODB=$(FINAL)/6_final.odb BVTX_VIEWS=$(VIEWS) BVTX_CORNER=$$corner BVTX_ROOT=$(CURDIR) \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/handoff_views.tcl \
+	    > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FINAL)/6_final.gds $(VIEWS)/beaumaris_vtx.gds
+	cp constraints/beaumaris_vtx_func.sdc constraints/beaumaris_vtx_shift.sdc $(VIEWS)/

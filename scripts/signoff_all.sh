@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+config=signoff/beaumaris_vtx.toml
+final=build/flow/results/ihp-sg13g2/beaumaris_vtx/base/6_final.odb
+out=build/signoff/beaumaris_vtx
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# sign-off, then the project's own checks of what it does not judge
+step "sign-off" signoff run $config -j "${JOBS:-8}" --out $out
+step "four-state simulation" python3 tests/fourstate/run_fourstate.py
+step "scan flush through every chain" python3 tests/scan/scan_flush.py $final
+step "current density at 1.25 times the workload's power" python3 scripts/current_density.py $out/ir --odb $final
+step "clock tree figures" python3 scripts/clock_report.py $final
+step "floorplan and scan targets" python3 scripts/floorplan_check.py --odb $final
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
