@@ -14,7 +14,7 @@ lock,design,bench,coverage,mutants``):
             bench_event_cycles=1400
 
 The line and branch not reached are the same place in ``bvtx_config_cdc`` (line 121),
-the branch that drops a status request when the core reset cuts a status read short.
+the default arm of the status select, which no status address reaches.
 
 Before the tests were extended the first draw at six layers caught 24 of 30. Each
 survivor then got a case of its own: a held SRAM word at the map edge on layer 3, a
