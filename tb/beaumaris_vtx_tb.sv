@@ -279,8 +279,8 @@ module beaumaris_vtx_tb;
       end
       index++;
     end
-    if (scan_out != '0)
-      fail($sformatf("edge %0d: scan_out %02x, tied low in func", port_edge, scan_out));
+    // scan_out is not judged: the RTL ties it low, and in the netlist it carries the last
+    // flop of each chain, which toggles with the function
 
     if (!mandatory && touched == '0) begin
       if (dec_valid || dec_first || dec_last || dec_data != '0)
