@@ -299,12 +299,15 @@ bits        field             meaning
 24          ``dropped``       a decision was dropped for a full queue since the
                               previous decision word
 30:25       layer faults      bit 25 + l is set when layer l is missing or
-                              mismatched (bits for l >= LAYERS are 0)
+                              mismatched, for layers 0 to 5 (bits for
+                              l >= LAYERS are 0)
 31          ``late``          a late end of event was dropped (step 3)
 ==========  ================  ===============================================
 
 Flag ``repeat``, ``rate`` and ``late`` report what happened since the previous close.
-An event that is not searched has count 0 and accept 0.
+An event that is not searched has count 0 and accept 0. A missing seed stream sets
+``missing`` without a layer fault bit, and so does a missing layer 6 when
+``LAYERS = 7``.
 
 Cluster record
 ~~~~~~~~~~~~~~
