@@ -1,5 +1,6 @@
 include = "signoff/beaumaris_vtx.limits.toml"
 design = "design.json"
+patience = 3
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/beaumaris_vtx/base"
@@ -82,3 +83,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the scan data for half a shift cycle where a chain passes between the clk tree and the tree behind the test clock mux"
