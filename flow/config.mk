@@ -58,16 +58,34 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/test_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export BVTX_SRAM_CLOCK_LEAD = 1.0
 export HOLD_SLACK_MARGIN = 0.03
 
+# Repair of each mode in a session of its own, after the tree and after global routing.
+# Extracted routes took up to 1.1 ns of setup from a path in the cluster decision and
+# 60 ps of fast-corner hold at SRAM inputs against the global routes' estimates. Shift
+# keeps more hold margin, since the functional repairs that follow can take delay out of
+# a path that both modes share.
+export BVTX_FUNC_SETUP_MARGIN = 0.3
+export BVTX_FUNC_HOLD_MARGIN = 0.08
+export BVTX_SHIFT_SETUP_MARGIN = 0
+export BVTX_SHIFT_HOLD_MARGIN = 0.1
+
 # routing
+# Repair against extracted parasitics after detailed routing, whose nominal extraction
+# lies below sign-off's slow one.
+export BVTX_ROUTED_SETUP_MARGIN = 0.1
+export BVTX_ROUTED_HOLD_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supply_connect.tcl
+# antennas are repaired in post_grt.tcl, with a ratio margin
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export POST_FILLCELL_TCL = $(FLOW_DIR)/supply_connect.tcl

@@ -7,7 +7,7 @@ FLOW_STAGE = python3 $(FLOW_DIR_MK)/stage.py --work $(FLOW_WORK) --cores $(FLOW_
 
 # Every stage restarts from the saved database of the stage before and runs again only
 # when the content of its inputs has changed.
-.PHONY: synth floorplan place cts route final flow-ci flow-image
+.PHONY: synth floorplan place cts route final flow-ci flow-image flow-final-image flow-report
 
 synth:
 	$(FLOW_STAGE) synth $(FLOW_ARGS)
@@ -36,3 +36,15 @@ flow-ci: place
 flow-image: place
 	BVTX_ODB=$(FLOW_RESULTS)/3_place.odb BVTX_IMAGE=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR_MK)/layout_image.tcl
+
+flow-final-image: final
+	BVTX_ODB=$(FLOW_RESULTS)/6_final.odb BVTX_IMAGE=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR_MK)/layout_image.tcl
+
+# routed design in both modes at both corners, SRAM input hold, and the clock tree
+flow-report: final
+	$(FLOW_STAGE) report --mode func --db 6_final.odb $(FLOW_ARGS)
+	$(FLOW_STAGE) report --mode shift --db 6_final.odb $(FLOW_ARGS)
+	python3 scripts/clock_report.py --db $(FLOW_RESULTS)/4_cts.odb --mode func
+	python3 scripts/clock_report.py --db $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef --mode func
+	python3 scripts/clock_report.py --db $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef --mode shift

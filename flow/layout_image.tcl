@@ -1,4 +1,4 @@
-# pictures of a placed or routed database: BVTX_ODB in, BVTX_IMAGE out, with and without the grid
+# pictures of a placed or routed database, 1000 pixels wide: BVTX_ODB in, BVTX_IMAGE out, with and without the grid
 read_db $::env(BVTX_ODB)
 
 proc save_layout_image {} {
@@ -11,8 +11,8 @@ proc save_layout_image {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  set resolution [expr {$height / 1000.0}]
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+  set resolution [expr {$width / 1000.0}]
   save_image -resolution $resolution $::env(BVTX_IMAGE)
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false

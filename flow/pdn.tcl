@@ -24,9 +24,9 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # sram grid
 # Metal5 stripes cross the SRAMs' upright Metal4 supply pins and reach the TopMetal1 straps
-# above them.
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -voltage_domains CORE \
-  -grid_over_boundary
+# above them. They stop at the macro's edge, because beyond it the core grid's own via
+# stacks to TopMetal1 land on the same straps, and the two arrays of TopVia1 cuts overlapped.
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

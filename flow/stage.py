@@ -19,7 +19,8 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = "ihp-sg13g2"
 DESIGN = "beaumaris_vtx"
 
-# stage: ORFS stage names in variables.yaml, ORFS targets, results read, results written, hooks
+# stage: ORFS stage names in variables.yaml, steps, results read, results written, hooks
+# A step is an ORFS target, or a script on a saved result in one mode: (script, mode, result).
 STAGES = {
     "synth": (
         ["synth"],
@@ -45,17 +46,23 @@ STAGES = {
     ),
     "cts": (
         ["cts"],
-        ["do-cts"],
+        ["do-4_1_cts", ("repair_mode.tcl", "shift", "4_1_cts.odb"),
+         ("repair_mode.tcl", "func", "4_1_cts.odb"), "do-4_cts"],
         ["3_place.odb", "3_place.sdc"],
         ["4_cts.odb", "4_cts.sdc"],
-        ["post_cts.tcl", "supply_connect.tcl", "layer_rc.tcl"],
+        ["pre_cts.tcl", "post_cts.tcl", "repair_mode.tcl", "supply_connect.tcl", "layer_rc.tcl",
+         "routing_layers.tcl"],
     ),
     "route": (
         ["grt", "route"],
-        ["do-route"],
+        ["do-5_1_grt", ("repair_mode.tcl", "shift", "5_1_grt.odb"),
+         ("repair_mode.tcl", "func", "5_1_grt.odb"), "do-5_2_route",
+         ("repair_routed.tcl", "shift", "5_2_route.odb"), ("repair_routed.tcl", "func", "5_2_route.odb"),
+         "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
         ["4_cts.odb", "4_cts.sdc"],
         ["5_route.odb", "5_route.sdc"],
-        ["routing_layers.tcl", "supply_connect.tcl", "layer_rc.tcl"],
+        ["routing_layers.tcl", "post_grt.tcl", "repair_mode.tcl", "repair_routed.tcl", "extract.tcl",
+         "supply_connect.tcl", "layer_rc.tcl"],
     ),
     "final": (
         ["final"],
@@ -76,6 +83,13 @@ OWN_SETTINGS = {
     "BVTX_SCAN_CHAINS": ["place"],
     "BVTX_SYNC_FIRST_STAGE": ["place"],
     "BVTX_SDC": ["cts"],
+    "BVTX_FUNC_SETUP_MARGIN": ["cts", "grt"],
+    "BVTX_FUNC_HOLD_MARGIN": ["cts", "grt"],
+    "BVTX_SHIFT_SETUP_MARGIN": ["cts", "grt"],
+    "BVTX_SHIFT_HOLD_MARGIN": ["cts", "grt"],
+    "BVTX_ROUTED_SETUP_MARGIN": ["route"],
+    "BVTX_ROUTED_HOLD_MARGIN": ["route"],
+    "BVTX_SRAM_CLOCK_LEAD": ["cts"],
 }
 
 
@@ -152,14 +166,21 @@ def run(stage, work, cores, overrides, force):
         print(f"{stage}: inputs unchanged, kept {outputs[0]}")
         return 0
 
-    command = orfs(work, cores, overrides, STAGES[stage][1])
     if stage == "synth":
         (results / "clock_period.txt").unlink(missing_ok=True)
     if stamp.exists():
         stamp.unlink()
-    print(f"{stage}: running {' '.join(STAGES[stage][1])}", flush=True)
     start = time.time()
-    status = subprocess.call(command, env=environment())
+    for step in steps(STAGES[stage][1]):
+        if isinstance(step, tuple):
+            script, mode, result = step
+            print(f"{stage}: {script} on {result} in {mode} mode", flush=True)
+            status = run_script(work, cores, overrides, script, mode, None, None, result)
+        else:
+            print(f"{stage}: running {' '.join(step)}", flush=True)
+            status = subprocess.call(orfs(work, cores, overrides, step), env=environment())
+        if status:
+            break
     print(f"{stage}: {'failed' if status else 'done'} after {time.time() - start:.0f} s, logs in {logs}")
     if status:
         return status
@@ -169,6 +190,21 @@ def run(stage, work, cores, overrides, force):
         return 1
     stamp.write_text(wanted + "\n")
     return 0
+
+
+def steps(sequence):
+    """ORFS targets in a row as one make call, and each repair on its own."""
+    targets = []
+    for step in sequence:
+        if isinstance(step, tuple):
+            if targets:
+                yield targets
+                targets = []
+            yield step
+        else:
+            targets.append(step)
+    if targets:
+        yield targets
 
 
 def environment(**extra):
@@ -189,6 +225,8 @@ def orfs(work, cores, overrides, targets):
 def run_script(work, cores, overrides, script, mode, sdc, edit, database):
     """A script on the placed design in the ORFS environment, for one mode."""
     stem = Path(script).stem
+    if database and script.startswith("repair_"):
+        stem += "_" + Path(database).stem
     targets = ["run", f"RUN_SCRIPT={FLOW_DIR / script}", f"RUN_LOG_NAME_STEM={stem}_{mode}"]
     extra = {"BVTX_MODE": mode}
     if sdc:

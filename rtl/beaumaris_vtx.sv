@@ -410,12 +410,41 @@ module beaumaris_vtx #(
 
   assign unused_search = ^{search_last, search_passes, seed_overflow};
 
+  // cluster results to the decision
+  // The recentering unit and the decision sit far apart in the band, so the results cross
+  // on a register of their own. The last cluster then comes one edge after search_done,
+  // which the decision's merge start allows for.
+  logic cluster_valid_q;
+  logic [2:0] cluster_seed_q;
+  logic [13:0] cluster_multiplicity_q;
+  logic [2:0] cluster_layers_q;
+  logic [5:0] cluster_eta_q;
+  logic [5:0] cluster_phi_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cluster_valid_q <= 1'b0;
+    end else begin
+      cluster_valid_q <= cluster_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cluster_valid) begin
+      cluster_seed_q <= cluster_seed;
+      cluster_multiplicity_q <= cluster_multiplicity;
+      cluster_layers_q <= cluster_layers;
+      cluster_eta_q <= cluster_eta;
+      cluster_phi_q <= cluster_phi;
+    end
+  end
+
   // cluster decision
   logic decision_clk;
   logic decision_active;
   logic decision_clock_enable;
 
-  assign decision_clock_enable = decision_active | event_close | cluster_valid | search_done;
+  assign decision_clock_enable = decision_active | event_close | cluster_valid_q | search_done;
 
   bvtx_clock_gate u_decision_gate (
     .clk(clk),
@@ -433,12 +462,12 @@ module beaumaris_vtx #(
     .event_searched(event_searched),
     .event_dropped(event_dropped),
     .event_settings(event_settings),
-    .cluster_valid(cluster_valid),
-    .cluster_seed(cluster_seed),
-    .cluster_multiplicity(cluster_multiplicity),
-    .cluster_layers(cluster_layers),
-    .cluster_eta(cluster_eta),
-    .cluster_phi(cluster_phi),
+    .cluster_valid(cluster_valid_q),
+    .cluster_seed(cluster_seed_q),
+    .cluster_multiplicity(cluster_multiplicity_q),
+    .cluster_layers(cluster_layers_q),
+    .cluster_eta(cluster_eta_q),
+    .cluster_phi(cluster_phi_q),
     .search_done(search_done),
     .queue_full(queue_full),
     .decision_flagged(decision_flagged),

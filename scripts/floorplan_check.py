@@ -275,7 +275,7 @@ def is_scan_flop(inst):
 
 
 def forward(net, seen):
-    """Scan inputs and output ports reached from a net, through buffers and inverters."""
+    """Scan inputs and output ports reached from a net, through buffers, inverters and lockup latches."""
     flops, ports = [], []
     if net is None or net.getId() in seen:
         return flops, ports
@@ -292,6 +292,11 @@ def forward(net, seen):
                 flops.append(inst)
             continue
         master = inst.getMaster()
+        if iterm.getMTerm().getName() == "D" and master.findMTerm("GATE_N") is not None:
+            more_flops, more_ports = forward(inst.findITerm("Q").getNet(), seen)
+            flops += more_flops
+            ports += more_ports
+            continue
         inputs = [t for t in inst.getITerms() if t.isInputSignal()]
         outputs = [t for t in inst.getITerms() if t.isOutputSignal()]
         if len(inputs) == 1 and len(outputs) == 1 and re.search(r"_(buf|inv)_\d+$", master.getName()):

@@ -1,0 +1,71 @@
+# Repair of the routed design in one mode against its extracted parasitics, in a session
+# of its own. Extracted routes took up to 1.1 ns of setup from paths that global routing
+# had passed. Nets of new, resized and moved cells lose their wires and are routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set database $::env(RESULTS_DIR)/$::env(BVTX_DB)
+read_db $database
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(BVTX_ROOT)/constraints/beaumaris_vtx_$::env(BVTX_MODE).sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Extraction rewrites the router's patches in a form that detailed routing refuses
+# (DRT-1010), so it runs in a session of its own.
+set ::env(BVTX_SPEF) $::env(RESULTS_DIR)/repair_$::env(BVTX_MODE).spef
+exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+  $::env(BVTX_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+read_spef $::env(BVTX_SPEF)
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Removing a buffer would join two routed nets, so repair only adds and resizes.
+source $::env(BVTX_ROOT)/flow/routing_layers.tcl
+global_route -start_incremental
+repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
+  -hold_margin $::env(BVTX_ROUTED_HOLD_MARGIN) -skip_buffer_removal -repair_tns 100 \
+  -match_cell_footprint -verbose
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] \
+      && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 941 "[dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(BVTX_MODE)_routed_repair.rpt
+source $::env(BVTX_ROOT)/flow/supply_connect.tcl
+
+if {[dict size $touched]} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc_$::env(BVTX_MODE)_repair.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_$::env(BVTX_MODE)_repair.log -verbose 1]
+  detailed_route {*}$arguments
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$arguments
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_$::env(BVTX_MODE)_repair.log
+write_db $database
