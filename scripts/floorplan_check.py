@@ -299,7 +299,7 @@ def forward(net, seen):
             continue
         inputs = [t for t in inst.getITerms() if t.isInputSignal()]
         outputs = [t for t in inst.getITerms() if t.isOutputSignal()]
-        if len(inputs) == 1 and len(outputs) == 1 and re.search(r"_(buf|inv)_\d+$", master.getName()):
+        if len(inputs) == 1 and len(outputs) == 1 and re.search(r"_(buf|inv|dlygate\w+)_\d+$", master.getName()):
             more_flops, more_ports = forward(outputs[0].getNet(), seen)
             flops += more_flops
             ports += more_ports
