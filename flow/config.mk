@@ -78,8 +78,9 @@ export BVTX_SHIFT_HOLD_MARGIN = 0.1
 
 # routing
 # Repair against extracted parasitics after detailed routing, whose nominal extraction
-# lies below sign-off's slow one.
-export BVTX_ROUTED_SETUP_MARGIN = 0.1
+# lies below sign-off's slow one. Sign-off's slow extraction took 0.4 ns more from the
+# cluster decision's insertion paths than the nominal one, hence the setup margin.
+export BVTX_ROUTED_SETUP_MARGIN = 0.45
 export BVTX_ROUTED_HOLD_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1

@@ -26,9 +26,12 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Removing a buffer would join two routed nets, so repair only adds and resizes.
+# Removing a buffer would join two routed nets, so repair only adds and resizes. The
+# SRAM outputs and enables are held to their own Liberty limits here as well, because
+# their extracted wires came out above what placement estimated.
 source $::env(BVTX_ROOT)/flow/routing_layers.tcl
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
   -hold_margin $::env(BVTX_ROUTED_HOLD_MARGIN) -skip_buffer_removal -repair_tns 100 \
   -match_cell_footprint -verbose
