@@ -516,6 +516,28 @@ technology LEF's DC limit at 1.25 times the same currents. The limits (mA per um
 width, or per cut) are 1 on Metal1, 2 on Metal2 to Metal5, 15 on TopMetal1, 16 on
 TopMetal2, 0.4 on Via1 to Via4, 1.4 on TopVia1 and 10 on TopVia2.
 
+Clock tree
+----------
+
+The core tree is built with ``test_mode`` at 1, so that the tree behind the test clock
+mux is balanced against the core tree as scan shift and capture see it. The kit's
+fanout limit of 8 holds on every clock net. The ten SRAM clock pins are left out of the
+tree and tapped from ungated tree buffers about 1.0 ns ahead of the mean register, which
+trades the SRAMs' generous input setup for their slow-corner input hold. Each register
+left on a long trunk net gets a leaf buffer of its own to keep its clock slew under
+150 ps at the typical corner.
+
+The figures of run ``route-4`` at the slow corner, from the project's clock report:
+
+=========================  =====  ==========  ==========  =========
+group                      pins   mean (ns)   skew (ns)   slew (ns)
+=========================  =====  ==========  ==========  =========
+``clk`` registers          5088   2.894       0.602       0.322
+``clk`` port registers     227    2.869       0.375       0.068
+SRAM clock pins            10     2.086       0.536       0.106
+``pclk`` registers         283    1.687       0.071       0.040
+=========================  =====  ==========  ==========  =========
+
 Timing budget
 -------------
 
