@@ -527,16 +527,17 @@ trades the SRAMs' generous input setup for their slow-corner input hold. Each re
 left on a long trunk net gets a leaf buffer of its own to keep its clock slew under
 150 ps at the typical corner.
 
-The figures of run ``route-4`` at the slow corner, from the project's clock report:
+The figures of run ``route-4`` at the slow corner, from the project's clock report on
+the routed database. Sign-off's clocks check passed on the same database.
 
-=========================  =====  ==========  ==========  =========
-group                      pins   mean (ns)   skew (ns)   slew (ns)
-=========================  =====  ==========  ==========  =========
-``clk`` registers          5088   2.894       0.602       0.322
-``clk`` port registers     227    2.869       0.375       0.068
-SRAM clock pins            10     2.086       0.536       0.106
-``pclk`` registers         283    1.687       0.071       0.040
-=========================  =====  ==========  ==========  =========
+=========================  =====  ==========  ==========
+group                      pins   mean (ns)   skew (ns)
+=========================  =====  ==========  ==========
+``clk`` registers          5088   2.894       0.602
+``clk`` port registers     227    2.869       0.375
+SRAM clock pins            10     2.086       0.536
+``pclk`` registers         283    1.687       0.071
+=========================  =====  ==========  ==========
 
 Timing budget
 -------------
