@@ -18,8 +18,8 @@ file                                       contents
 ``beaumaris_vtx_slow.lib``, ``_typ``,      timing models, each written in a session of
 ``_fast``                                  its own with only that corner loaded
 ``beaumaris_vtx.v``                        gate netlist, scan included
-``beaumaris_vtx_slow.spef``, ``_typ``,     parasitics extracted with the kit's rules
-``_fast``
+``beaumaris_vtx.spef``                      parasitics from the flow's extraction
+                                           rules, the platform's only set
 ``beaumaris_vtx_func.sdc``, ``_shift.sdc``  the block's constraints by mode
 =========================================  =============================================
 

@@ -19,11 +19,14 @@ read_sdc $root/constraints/beaumaris_vtx_func.sdc
 # counted into every arc of the model and again by the integrator's own constraints.
 set_drive 0 [all_inputs]
 
+# The platform has one set of extraction rules, so every corner's model is timed on the
+# same parasitics, written once.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $views/beaumaris_vtx_$corner.spef
-read_spef $views/beaumaris_vtx_$corner.spef
+if {$corner eq "typ"} {
+  write_spef $views/beaumaris_vtx.spef
+}
 
 write_timing_model -library_name beaumaris_vtx_$corner $views/beaumaris_vtx_$corner.lib
 
