@@ -10,18 +10,18 @@ Views
 
 ``make views`` writes the hand-off views of the routed block into ``build/views``.
 
-=========================================  =============================================
-file                                       contents
-=========================================  =============================================
-``beaumaris_vtx.gds``                      layout, SRAMs included
-``beaumaris_vtx.lef``                      abstract with pins and obstructions
-``beaumaris_vtx_slow.lib``, ``_typ``,      timing models, each written in a session of
-``_fast``                                  its own with only that corner loaded
-``beaumaris_vtx.v``                        gate netlist, scan included
-``beaumaris_vtx.spef``                      parasitics from the flow's extraction
-                                           rules, the platform's only set
-``beaumaris_vtx_func.sdc``, ``_shift.sdc``  the block's constraints by mode
-=========================================  =============================================
+============================================  ==========================================
+file                                          contents
+============================================  ==========================================
+``beaumaris_vtx.gds``                         layout, SRAMs included
+``beaumaris_vtx.lef``                         abstract with pins and obstructions
+``beaumaris_vtx_slow.lib``, ``_typ``,         timing models, each written in a session
+``_fast``                                     of its own with only that corner loaded
+``beaumaris_vtx.v``                           gate netlist, scan included
+``beaumaris_vtx.spef``                        parasitics from the flow's extraction
+                                              rules, the platform's only set
+``beaumaris_vtx_func.sdc``, ``_shift.sdc``    the block's constraints by mode
+============================================  ==========================================
 
 The timing models are written with ideal drivers on the ports, so the chip's own
 driving cells are not counted twice.

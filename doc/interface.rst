@@ -103,43 +103,43 @@ Registers
 Addresses are byte addresses of 32-bit registers. Addresses that are not listed read 0
 and ignore writes, without an error.
 
-=======  ==================  ======  ==========================================
-address  name                access  contents
-=======  ==================  ======  ==========================================
-0x000    ``CONTROL``         RW      bit 0 ``APPLY`` (write 1 to apply, reads 0),
-                                     bit 1 ``BUSY``, a settings transfer is in
-                                     flight (read only)
-0x004    ``WINDOW``          RW      3:0 ``tmin``, 11:8 ``tmax``
-0x008    ``MULTIPLICITY``    RW      13:0 ``multiplicity_threshold``
-0x00C    ``LAYER_THRESHOLD`` RW      10:0 ``layer_threshold``,
-                                     18:16 ``layer_count_threshold``
-0x010    ``MASK0``           RW      mask rows 0, 1, 2 at bits 8:0, 17:9, 26:18
-0x014    ``MASK1``           RW      mask rows 3, 4, 5 at bits 8:0, 17:9, 26:18
-0x018    ``MASK2``           RW      mask rows 6, 7, 8 at bits 8:0, 17:9, 26:18
-0x040    ``EVENTS``          RO      15:0 events closed since the core reset
-0x044    ``FLAGGED``         RO      15:0 decision words sent with any of bits
-                                     17 to 24 or 31 set
-0x048    ``DROPPED``         RO      15:0 decisions dropped for a full queue
-0x04C    ``TURNAROUND``      RO      10:0 longest buffer turnaround since the core
-                                     reset, in cycles
-0x050    ``OVERRUNS``        RO      15:0 events flagged ``lost`` or ``overrun``
-=======  ==================  ======  ==========================================
+=======  ====================  ======  ==========================================
+address  name                  access  contents
+=======  ====================  ======  ==========================================
+0x000    ``CONTROL``           RW      bit 0 ``APPLY`` (write 1 to apply, reads 0),
+                                       bit 1 ``BUSY``, a settings transfer is in
+                                       flight (read only)
+0x004    ``WINDOW``            RW      3:0 ``tmin``, 11:8 ``tmax``
+0x008    ``MULTIPLICITY``      RW      13:0 ``multiplicity_threshold``
+0x00C    ``LAYER_THRESHOLD``   RW      10:0 ``layer_threshold``,
+                                       18:16 ``layer_count_threshold``
+0x010    ``MASK0``             RW      mask rows 0, 1, 2 at bits 8:0, 17:9, 26:18
+0x014    ``MASK1``             RW      mask rows 3, 4, 5 at bits 8:0, 17:9, 26:18
+0x018    ``MASK2``             RW      mask rows 6, 7, 8 at bits 8:0, 17:9, 26:18
+0x040    ``EVENTS``            RO      15:0 events closed since the core reset
+0x044    ``FLAGGED``           RO      15:0 decision words sent with any of bits
+                                       17 to 24 or 31 set
+0x048    ``DROPPED``           RO      15:0 decisions dropped for a full queue
+0x04C    ``TURNAROUND``        RO      10:0 longest buffer turnaround since the core
+                                       reset, in cycles
+0x050    ``OVERRUNS``          RO      15:0 events flagged ``lost`` or ``overrun``
+=======  ====================  ======  ==========================================
 
 Bits not listed read 0. A settings register reads back the working value last written,
 which is not necessarily the value in force. Bit c of mask row r enables the bin at eta
 offset r - 4 and phi offset c - 4 from the window centre. The status counters are 16
 bits wide, stop at 65,535 and are cleared by the core reset only.
 
-=========================  =========================================================
-setting                    default
-=========================  =========================================================
-``tmin``, ``tmax``         0, 15
-``multiplicity_threshold`` 6
-``layer_threshold``        1
-``layer_count_threshold``  3
-mask rows 0 to 8           0x07C, 0x0FE, 0x1FF, 0x1FF, 0x1FF, 0x1FF, 0x1FF, 0x0FE,
-                           0x07C
-=========================  =========================================================
+===========================  =========================================================
+setting                      default
+===========================  =========================================================
+``tmin``, ``tmax``           0, 15
+``multiplicity_threshold``   6
+``layer_threshold``          1
+``layer_count_threshold``    3
+mask rows 0 to 8             0x07C, 0x0FE, 0x1FF, 0x1FF, 0x1FF, 0x1FF, 0x1FF, 0x0FE,
+                             0x07C
+===========================  =========================================================
 
 The default mask holds the bins with (r - 4)^2 + (c - 4)^2 <= 20, a disc of radius
 about 4.5 bins. ``MASK0``, ``MASK1`` and ``MASK2`` therefore reset to 0x07FDFC7C,

@@ -223,11 +223,11 @@ reciprocal table so that the model matches the RTL bit for bit.
   (an arithmetic shift), then clamped to -4 to 4. dp is formed from P alike.
 * The new centre is ce' = clamp(ce + de, 0, 63) and cp' = clamp(cp + dp, 0, 63).
 
-The RTL need not multiply. Since |E| <= 4N, each offset is fixed by comparing |E|,
+The RTL need not multiply. Since abs(E) <= 4N, each offset is fixed by comparing abs(E),
 normalized to N's leading one, with four thresholds per table index (the smallest
-normalized |E| that gives an offset of 1, 2, 3 and 4), which are derived from R. The
+normalized abs(E) that gives an offset of 1, 2, 3 and 4), which are derived from R. The
 comparison gives the same de and dp as the formula for every N up to 8,505 and every
-|E| <= 4N.
+abs(E) <= 4N.
 
 The table entry R is 2^16 divided by the centre of the table interval, so the relative
 error of R is below 1/128 and an offset of at most 4 is off by at most 0.032 before
@@ -248,17 +248,17 @@ the next one. The 18 reads of a pass use 18 consecutive edges. From the last rea
 one pass to the first read of the next there are exactly eight edges, taken by the
 recentering loop.
 
-=======  ========================================  ======================
-stage    work                                      place
-=======  ========================================  ======================
-1        SRAM access into the read register        layer channel
-2        bin selection, mask, row sums, accumulate  cone engine
-3        layer totals to the recentering unit      cone engine to centre
-4        cross-layer adders, layer count           recentering
-5        normalize and reciprocal table            recentering
-6        offsets, new centre, stop test            recentering
-7        next row address to every map buffer      centre to channels
-=======  ========================================  ======================
+=======  ==========================================  ======================
+stage    work                                        place
+=======  ==========================================  ======================
+1        SRAM access into the read register          layer channel
+2        bin selection, mask, row sums, accumulate    cone engine
+3        layer totals to the recentering unit        cone engine to centre
+4        cross-layer adders, layer count             recentering
+5        normalize and reciprocal table              recentering
+6        offsets, new centre, stop test              recentering
+7        next row address to every map buffer        centre to channels
+=======  ==========================================  ======================
 
 The SRAM samples the address one edge after stage 7 registers it, so seven stages use
 all eight cycles, and none is in reserve. An assertion in ``bvtx_recenter`` holds the
@@ -273,7 +273,7 @@ Thresholds and merge
 A cluster is accepted when N > 0, N >= ``multiplicity_threshold`` and its layer count
 >= ``layer_count_threshold``. Accepted clusters are taken in order of decreasing N,
 ties by lower seed index. A cluster whose centre lies within two bins of a cluster
-already kept, in both eta and phi (|d eta| <= 2 and |d phi| <= 2), is dropped. The
+already kept, in both eta and phi (abs(d eta) <= 2 and abs(d phi) <= 2), is dropped. The
 kept clusters are sent in that order. The event is accepted when at least one cluster
 is kept.
 
@@ -283,26 +283,26 @@ copy, taken when the event closes.
 Decision word
 ~~~~~~~~~~~~~
 
-==========  ================  ===============================================
-bits        field             meaning
-==========  ================  ===============================================
-11:0        ``bcid``          the event's ID
-15:12       ``count``         number of records that follow if none is cut, 0 to 8
-16          ``accept``        at least one cluster kept
-17          ``missing``       a stream was missing at the close
-18          ``mismatch``      a layer's ID differed from the event's
-19          ``repeat``        a repeated end of event was dropped (step 5)
-20          ``rate``          a beat was dropped for the rate (step 2)
-21          ``seed_overflow`` seeds after the eighth were dropped
-22          ``lost``          beats were lost, the event was not searched
-23          ``overrun``       a search was running at the close, not searched
-24          ``dropped``       a decision was dropped for a full queue since the
-                              previous decision word
-30:25       layer faults      bit 25 + l is set when layer l is missing or
-                              mismatched, for layers 0 to 5 (bits for
-                              l >= LAYERS are 0)
-31          ``late``          a late end of event was dropped (step 3)
-==========  ================  ===============================================
+==========  ==================  ===============================================
+bits        field               meaning
+==========  ==================  ===============================================
+11:0        ``bcid``            the event's ID
+15:12       ``count``           number of records that follow if none is cut, 0 to 8
+16          ``accept``          at least one cluster kept
+17          ``missing``         a stream was missing at the close
+18          ``mismatch``        a layer's ID differed from the event's
+19          ``repeat``          a repeated end of event was dropped (step 5)
+20          ``rate``            a beat was dropped for the rate (step 2)
+21          ``seed_overflow``   seeds after the eighth were dropped
+22          ``lost``            beats were lost, the event was not searched
+23          ``overrun``         a search was running at the close, not searched
+24          ``dropped``         a decision was dropped for a full queue since the
+                                previous decision word
+30:25       layer faults        bit 25 + l is set when layer l is missing or
+                                mismatched, for layers 0 to 5 (bits for
+                                l >= LAYERS are 0)
+31          ``late``            a late end of event was dropped (step 3)
+==========  ==================  ===============================================
 
 Flag ``repeat``, ``rate`` and ``late`` report what happened since the previous close.
 An event that is not searched has count 0 and accept 0. A missing seed stream sets
