@@ -66,10 +66,10 @@ STAGES = {
     ),
     "final": (
         ["final"],
-        ["do-finish", "do-gds"],
+        ["do-finish", ("supply_eco.tcl", "func", "6_final.odb"), "do-gds"],
         ["5_route.odb", "5_route.sdc"],
         ["6_final.odb", "6_final.gds"],
-        ["layer_rc.tcl"],
+        ["layer_rc.tcl", "supply_eco.tcl"],
     ),
 }
 

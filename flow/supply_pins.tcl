@@ -34,6 +34,8 @@ foreach name {VDD VSS} type {POWER GROUND} {
 
   for {set index 0} {$index < $pin_count} {incr index} {
     set center [expr {[$die xMin] + [$die dx] * (2 * $index + 1) / (2 * $pin_count)}]
+    # on a 10 nm step, so both pin edges sit on the 5 nm drawing grid
+    set center [expr {$center / 10 * 10}]
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $layer [expr {$center - $pin_length / 2}] [$segment yMin] \
       [expr {$center + $pin_length / 2}] [$segment yMax]
