@@ -527,7 +527,7 @@ trades the SRAMs' generous input setup for their slow-corner input hold. Each re
 left on a long trunk net gets a leaf buffer of its own to keep its clock slew under
 150 ps at the typical corner.
 
-The figures of run ``route-4`` at the slow corner, from the project's clock report on
+The figures of runs ``route-4`` and ``route-5`` (the same tree) at the slow corner, from the project's clock report on
 the routed database. Sign-off's clocks check passed on the same database.
 
 =========================  =====  ==========  ==========
