@@ -53,3 +53,7 @@ The two remaining misses have one cause each:
   is a placement group that keeps each layer's read registers in its channel.
 
 The run took 44 minutes at 14 threads, 41 of them in DRC.
+
+With the two rows in ``signoff/pending``, the same database read ``OPEN`` on slack and
+electrical (run ``open-check``, ``--only lock,slack,electrical``), so a whole run on it
+ends in ``SIGNOFF OPEN``, not in ``SIGNOFF PASS``.
