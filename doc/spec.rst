@@ -435,6 +435,9 @@ Clock gates stand in front of each layer's cone engine, the recentering unit, th
 cluster decision and each of its four record banks, the seed buffer and the register
 file.
 
+The RTL is frozen at commit 0d907cd. Later work on the block changes only the flow,
+the constraints and the documents.
+
 Size
 ----
 
