@@ -463,40 +463,52 @@ storage), event control (4,800) and recentering (3,470).
 Floorplan
 ---------
 
-The core is a 2:1 rectangle sized from the synthesized area at a starting utilization
-of 53%. Each layer's two SRAMs form a pair, the upper one in R0 and the lower one in MX,
+The outline is fixed at the RTL freeze (0d907cd). It was derived once from that
+synthesis as a 2:1 core at a starting utilization of 53% with a margin for the supply
+ring, and the flow takes it as numbers, so that a change of synthesis settings can't
+move it. Each layer's two SRAMs form a pair, the upper one in R0 and the lower one in MX,
 so both pin edges face a horizontal channel between them. The pairs of the first
 ``ceil(LAYERS / 2)`` layers form a north row flush with the north core edge, the rest a
 south row flush with the south core edge, and the pairs of each row are spread evenly
 over the width. A macro-free middle band runs the width of the core between the rows.
 
-The numbers below are those of the placement run ``place-5`` (see the run records).
+The outline comes from the synthesis at the RTL freeze (run route-5), the channel from the
+placement run ``place-5`` (see the run records).
 
 ==========================  ===========================================================
 item                        derivation
 ==========================  ===========================================================
-cell area                   513,564 um2 without the buffers that ABC inserts
+cell area                   516,035 um2 without the buffers that ABC inserts
 SRAM area                   10 x 416.64 x 191.34 = 797,199 um2
-core area                   (513,564 + 797,199) / 0.53 = 2,473,138 um2
-core width                  sqrt(2 x 2,473,138) = 2,223.98, rounded up to the 0.48 um
-                            site pitch, 2,224.32 um
-core height                 1,112.16 um, rounded up to 295 rows of 3.78 um, 1,115.10 um
-die                         30.24 um margin for the supply ring, 2,284.80 x 1,175.58 um
+core area                   (516,035 + 797,199) / 0.53 = 2,477,800 um2
+core width                  sqrt(2 x 2,477,800) = 2,226.10, rounded up to the 0.48 um
+                            site pitch, 2,226.24 um
+core height                 1,113.12 um, rounded up to 295 rows of 3.78 um, 1,115.10 um
+core                        (30.24, 30.24) to (2,256.48, 1,145.34) um
+die                         30.24 um margin for the supply ring on each side, (0, 0) to
+                            (2,286.72, 1,175.58) um, 2,688,243 um2
 channel                     read registers, port muxes and ingest of one layer
                             (20,236 um2) and 2,500 um2 for the SRAM inputs' hold cells,
                             at 0.60 density over the 416.64 um SRAM width, plus 7.56 um
                             pin keep-outs on both sides, rounded up to 29 rows, 109.62 um
 pair                        2 x 191.34 + 109.62 = 492.30 um
 middle band                 1,115.10 - 2 x 492.30 = 130.50 um
-gaps                        north row (layers 0 to 2) 243.60 um, south row (layers 3
-                            and 4) 463.68 um
+gaps                        north row (layers 0 to 2) 244.08 um, south row (layers 3
+                            and 4) 464.32 um
 keep-outs                   5 um around each SRAM, 7.56 um on its pin edge, 20 um soft
                             blockages at each channel mouth
 ==========================  ===========================================================
 
-The cone engine of each layer sits at the open ends of its channel and reaches into the
-gaps and the band, so the read data never crosses a macro. Recentering, event control,
-the seed buffer and the cluster decision share the middle band and the gaps. The hit
+Each layer's map buffer and ingest are placed in the channel between its SRAMs, less the
+pin keep-outs (416.64 x 94.50 um, 51% filled at synthesis), so that every SRAM pin has a
+short net. The cone engine of each layer sits at the open ends of its channel and
+reaches into the gaps and the band, so the read data never crosses a macro. The cluster
+decision, with the cluster results' crossing registers and its clock gate, takes the
+south-east corner east of the south row, from the core's south edge to 5 um below the
+north row (459.2 x 617.8 um, 56% filled at synthesis), where its results leave on the
+east edge. Recentering, event control and the seed buffer share the middle band and the
+other gaps. The flow spreads these units over their boxes after global placement and
+places the rest around them, because the global placer can't fence them. The hit
 and seed pins are on the west edge, the decision pins on the east edge, ``clk`` and
 ``rst_n`` on the west edge at the height of the band, the APB pins on the south edge
 west of the south row and the scan pins on the south edge east of it.

@@ -35,10 +35,11 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
+# The outline is the specification's, derived once from the first synthesis at the RTL
+# freeze, so that a change of synthesis settings can't move it.
+export CORE_AREA = 30.24 30.24 2256.48 1145.34
+export DIE_AREA = 0 0 2286.72 1175.58
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
-export BVTX_UTILIZATION = 0.53
-export BVTX_ASPECT = 2.0
-export BVTX_CORE_MARGIN = 30.24
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
@@ -51,6 +52,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_guides.tcl
 export BVTX_SCAN_CHAINS = 8
 export BVTX_SYNC_FIRST_STAGE = *first_stage*
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
@@ -66,22 +68,21 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BVTX_SRAM_CLOCK_LEAD = 1.0
 export HOLD_SLACK_MARGIN = 0.03
 
-# Repair of each mode in a session of its own, after the tree and after global routing.
-# Extracted routes took up to 1.1 ns of setup from a path in the cluster decision and
-# 60 ps of fast-corner hold at SRAM inputs against the global routes' estimates. Shift
-# keeps more hold margin, since the functional repairs that follow can take delay out of
-# a path that both modes share.
-export BVTX_FUNC_SETUP_MARGIN = 0.3
-export BVTX_FUNC_HOLD_MARGIN = 0.08
+# Repair of each mode in a session of its own, after the tree and after global routing,
+# on each corner's estimated parasitics as sign-off extracts them. The tree's setup margin
+# covers the detours and layer changes that global routing adds to the placement
+# estimate. Shift keeps more hold margin, since the functional repairs that follow can
+# take delay out of a path that both modes share.
+export BVTX_FUNC_SETUP_MARGIN = 0.1
+export BVTX_FUNC_HOLD_MARGIN = 0.05
 export BVTX_SHIFT_SETUP_MARGIN = 0
 export BVTX_SHIFT_HOLD_MARGIN = 0.1
 
 # routing
-# Repair against extracted parasitics after detailed routing, whose nominal extraction
-# lies below sign-off's slow one. Sign-off's slow extraction took 0.4 ns more from the
-# cluster decision's insertion paths than the nominal one, hence the setup margin.
-export BVTX_ROUTED_SETUP_MARGIN = 0.45
-export BVTX_ROUTED_HOLD_MARGIN = 0.05
+# ECO of the routed design on sign-off's parasitics. The margins cover the nets that the
+# ECO itself routes again.
+export BVTX_ROUTED_SETUP_MARGIN = 0.03
+export BVTX_ROUTED_HOLD_MARGIN = 0.03
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,6 +1,5 @@
-# Repair of the routed design in one mode against its extracted parasitics, in a session
-# of its own. Extracted routes took up to 1.1 ns of setup from paths that global routing
-# had passed. Nets of new, resized and moved cells lose their wires and are routed again.
+# ECO of the routed design in one mode, in a session of its own, against sign-off's
+# parasitics. Nets of new, resized and moved cells lose their wires and are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set database $::env(RESULTS_DIR)/$::env(BVTX_DB)
@@ -13,11 +12,15 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # Extraction rewrites the router's patches in a form that detailed routing refuses
-# (DRT-1010), so it runs in a session of its own.
-set ::env(BVTX_SPEF) $::env(RESULTS_DIR)/repair_$::env(BVTX_MODE).spef
-exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+# (DRT-1010), so it runs in a session of its own. Each corner reads the parasitics that
+# sign-off extracts for it.
+set spef_stem $::env(RESULTS_DIR)/repair_$::env(BVTX_MODE)
+exec env BVTX_DB_PATH=$database BVTX_SPEF_STEM=$spef_stem \
+  [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
   $::env(BVTX_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
-read_spef $::env(BVTX_SPEF)
+foreach corner [get_scenes] {
+  read_spef -corner $corner ${spef_stem}_$corner.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -72,3 +75,14 @@ if {[dict size $touched]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_$::env(BVTX_MODE)_repair.log
 write_db $database
+
+# slack after the ECO, on the new routes
+exec env BVTX_DB_PATH=$database BVTX_SPEF_STEM=$spef_stem \
+  [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+  $::env(BVTX_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner [get_scenes] {
+  read_spef -corner $corner ${spef_stem}_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns

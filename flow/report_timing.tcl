@@ -14,11 +14,20 @@ if {[string index $database 0] >= 4} {
 }
 read_sdc $::env(BVTX_ROOT)/constraints/beaumaris_vtx_$::env(BVTX_MODE).sdc
 
-# extracted parasitics of the final database, estimates before
+# routed databases on each corner's extracted parasitics, as sign-off extracts them;
+# estimates before
 set stem [file rootname $database]
-set spef $::env(RESULTS_DIR)/$stem.spef
-if {[file exists $spef]} {
-  read_spef $spef
+set routed [expr {[string index $database 0] >= 5}]
+if {$routed} {
+  set spef_stem $::env(RESULTS_DIR)/${stem}_$::env(BVTX_MODE)
+  exec env BVTX_DB_PATH=$::env(RESULTS_DIR)/$database BVTX_SPEF_STEM=$spef_stem \
+    [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(BVTX_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner [get_scenes] {
+    read_spef -corner $corner ${spef_stem}_$corner.spef
+  }
+} elseif {[string index $database 0] >= 4 && [grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -82,3 +91,78 @@ foreach path [lrange $paths 0 9] {
 
 report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3
+
+# units with placement guides: extent, wire length and worst slack
+source $::env(BVTX_ROOT)/flow/unit_boxes.tcl
+set lines [list "units: $database, $::env(BVTX_MODE) mode, slow corner, wire length as half perimeters"]
+dict for {name entry} [unit_boxes] {
+  lassign $entry box patterns
+  set insts [unit_members $patterns]
+  set left inf
+  set bottom inf
+  set right -inf
+  set top -inf
+  set nets [dict create]
+  foreach inst $insts {
+    set cell [$inst getBBox]
+    set left [expr {min($left, [$cell xMin])}]
+    set bottom [expr {min($bottom, [$cell yMin])}]
+    set right [expr {max($right, [$cell xMax])}]
+    set top [expr {max($top, [$cell yMax])}]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set length 0
+  set longest 0
+  dict for {net_name net} $nets {
+    set extent [$net getTermBBox]
+    set net_length [expr {[$extent dx] + [$extent dy]}]
+    set length [expr {$length + $net_length}]
+    set longest [expr {max($longest, $net_length)}]
+  }
+  set worst none
+  set cells [get_cells [lmap inst $insts {$inst getName}]]
+  foreach path [find_timing_paths -to [get_pins -of_objects $cells -filter "direction == input"] \
+      -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+    set worst [format %.3f [get_property $path slack]]
+  }
+  lappend lines [format "%-10s %6d cells  extent %.1f %.1f %.1f %.1f um  half perimeters %.0f um  longest %.0f um  worst setup %s ns" \
+    $name [llength $insts] [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom] \
+    [ord::dbu_to_microns $right] [ord::dbu_to_microns $top] [ord::dbu_to_microns $length] \
+    [ord::dbu_to_microns $longest] $worst]
+}
+set report [open $::env(REPORTS_DIR)/units_${stem}_$::env(BVTX_MODE).rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+# SRAM pins: worst output load and input slew at the slow corner, against the SRAM's
+# Liberty limits of 64 fF and 0.595 ns
+set lines [list [format "%-36s %16s %16s" "sram pins: $database" "output load fF" "input slew ns"]]
+foreach cell [get_cells -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist" *] {
+  set load 0
+  set slew 0
+  foreach pin [get_pins [get_full_name $cell]/*] {
+    if {[get_property $pin lib_pin_name] eq "A_CLK" || [get_nets -quiet -of_objects $pin] eq ""} continue
+    if {[get_property $pin direction] eq "output"} {
+      sta::redirect_string_begin
+      report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects $pin]]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: [\d.]+-([\d.]+)} $text -> total]} {
+        utl::error FLW 971 "no capacitance for [get_full_name $pin]"
+      }
+      set load [expr {max($load, 1000 * $total)}]
+    } else {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  lappend lines [format "%-36s %16.1f %16.3f" [string map {\\ ""} [get_full_name $cell]] $load $slew]
+}
+set report [open $::env(REPORTS_DIR)/sram_pins_${stem}_$::env(BVTX_MODE).rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]

@@ -42,7 +42,8 @@ STAGES = {
         ["do-place"],
         ["2_floorplan.odb", "2_floorplan.sdc"],
         ["3_place.odb", "3_place.sdc"],
-        ["scan_stitch.tcl", "pins.tcl", "test_nets.tcl", "supply_connect.tcl", "layer_rc.tcl"],
+        ["scan_stitch.tcl", "pins.tcl", "test_nets.tcl", "supply_connect.tcl", "layer_rc.tcl",
+         "placement_guides.tcl", "unit_boxes.tcl"],
     ),
     "cts": (
         ["cts"],
@@ -69,16 +70,13 @@ STAGES = {
         ["do-finish", ("supply_eco.tcl", "func", "6_final.odb"), "do-gds"],
         ["5_route.odb", "5_route.sdc"],
         ["6_final.odb", "6_final.gds"],
-        ["layer_rc.tcl", "supply_eco.tcl"],
+        ["layer_rc.tcl", "supply_eco.tcl", "extract.tcl"],
     ),
 }
 
 
 # the stages that read the flow's own variables
 OWN_SETTINGS = {
-    "BVTX_UTILIZATION": ["floorplan"],
-    "BVTX_ASPECT": ["floorplan"],
-    "BVTX_CORE_MARGIN": ["floorplan"],
     "BVTX_CHANNEL_UNITS": ["floorplan"],
     "BVTX_SCAN_CHAINS": ["place"],
     "BVTX_SYNC_FIRST_STAGE": ["place"],

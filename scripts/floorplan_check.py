@@ -65,11 +65,14 @@ class Layout:
 
 
 def check_settings(report, settings, targets):
-    expected = {
-        "BVTX_UTILIZATION": targets["core"]["utilization"],
-        "BVTX_ASPECT": targets["core"]["aspect"],
-        "BVTX_SCAN_CHAINS": targets["scan"]["chains"],
-    }
+    for name, key in (("CORE_AREA", "core_area_um"), ("DIE_AREA", "die_area_um")):
+        actual = settings.get(name, "")
+        try:
+            same = [float(word) for word in actual.split()] == [float(value) for value in targets["core"][key]]
+        except ValueError:
+            same = False
+        report.item(f"setting {name}", same, f"{actual}, target {' '.join(map(str, targets['core'][key]))}")
+    expected = {"BVTX_SCAN_CHAINS": targets["scan"]["chains"]}
     for name, value in expected.items():
         actual = settings.get(name)
         try:
@@ -86,11 +89,11 @@ def check_settings(report, settings, targets):
 
 
 def check_core(report, layout, targets):
-    width = layout.um(layout.core.dx())
-    height = layout.um(layout.core.dy())
-    aspect = width / height if height else 0.0
-    report.item("core aspect", abs(aspect - targets["core"]["aspect"]) < 0.01 * targets["core"]["aspect"],
-                f"{width:.2f} x {height:.2f} um, {aspect:.3f}")
+    for name, box, key in (("core", layout.core, "core_area_um"), ("die", layout.die, "die_area_um")):
+        actual = [layout.um(value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+        wanted = [float(value) for value in targets["core"][key]]
+        report.item(f"{name} outline", all(abs(a - b) < 0.001 for a, b in zip(actual, wanted)),
+                    " ".join(f"{value:.2f}" for value in actual) + f", target {' '.join(f'{value:.2f}' for value in wanted)}")
 
     area = 0
     for inst in layout.block.getInsts():

@@ -96,3 +96,9 @@ max = 1384
 [[goal]]
 figure = "bench_overruns"
 max = 0
+
+# outline at RTL freeze: a 2:1 core at 53% starting utilization with its supply ring, 2,286.72 x 1,175.58 um
+[[goal]]
+figure = "die_area_um2"
+min = 2680000
+max = 2690000
