@@ -499,16 +499,13 @@ keep-outs                   5 um around each SRAM, 7.56 um on its pin edge, 20 u
                             blockages at each channel mouth
 ==========================  ===========================================================
 
-Each layer's map buffer and ingest are placed in the channel between its SRAMs, less the
-pin keep-outs (416.64 x 94.50 um, 51% filled at synthesis), so that every SRAM pin has a
-short net. The cone engine of each layer sits at the open ends of its channel and
-reaches into the gaps and the band, so the read data never crosses a macro. The cluster
-decision, with the cluster results' crossing registers and its clock gate, takes the
-south-east corner east of the south row, from the core's south edge to 5 um below the
-north row (459.2 x 617.8 um, 56% filled at synthesis), where its results leave on the
-east edge. Recentering, event control and the seed buffer share the middle band and the
-other gaps. The flow spreads these units over their boxes after global placement and
-places the rest around them, because the global placer can't fence them. The hit
+The cone engine of each layer sits at the open ends of its channel and reaches into the
+gaps and the band, so the read data never crosses a macro. Recentering, event control,
+the seed buffer and the cluster decision share the middle band and the gaps. The boxes
+that the flow's timing report measures each unit against are each layer's SRAM channel
+less the pin keep-outs (416.64 x 94.50 um) for its map buffer and ingest, and the
+south-east corner east of the south row up to 5 um below the north row (459.2 x
+617.8 um) for the cluster decision. The units are not yet held to them. The hit
 and seed pins are on the west edge, the decision pins on the east edge, ``clk`` and
 ``rst_n`` on the west edge at the height of the band, the APB pins on the south edge
 west of the south row and the scan pins on the south edge east of it.

@@ -52,7 +52,6 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_guides.tcl
 export BVTX_SCAN_CHAINS = 8
 export BVTX_SYNC_FIRST_STAGE = *first_stage*
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl

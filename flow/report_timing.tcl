@@ -92,7 +92,7 @@ foreach path [lrange $paths 0 9] {
 report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3
 
-# units with placement guides: extent, wire length and worst slack
+# units against their boxes: extent, wire length and worst slack
 source $::env(BVTX_ROOT)/flow/unit_boxes.tcl
 set lines [list "units: $database, $::env(BVTX_MODE) mode, slow corner, wire length as half perimeters"]
 dict for {name entry} [unit_boxes] {

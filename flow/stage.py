@@ -43,7 +43,7 @@ STAGES = {
         ["2_floorplan.odb", "2_floorplan.sdc"],
         ["3_place.odb", "3_place.sdc"],
         ["scan_stitch.tcl", "pins.tcl", "test_nets.tcl", "supply_connect.tcl", "layer_rc.tcl",
-         "placement_guides.tcl", "unit_boxes.tcl"],
+         "unit_boxes.tcl"],
     ),
     "cts": (
         ["cts"],

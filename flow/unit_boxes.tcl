@@ -1,4 +1,4 @@
-# placement boxes of the units that sit apart, found by name
+# boxes of the units that belong apart, found by name
 
 # Each layer's map buffer and ingest keep to the channel between its SRAMs, less the pin
 # keep-outs, so that the read registers and the SRAM input drivers sit at the pins. The
