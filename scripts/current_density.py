@@ -287,7 +287,9 @@ def check_wires(net, layer, rows, boxes, table, units, scale, allowed_share):
         ratio = density / (allowed_share * limit)
         if worst is None or ratio > worst[0]:
             worst = (ratio, f"{density:.4g} mA/um of {allowed_share * limit:.4g}",
-                     f"{amps * 1e3:.4g} mA on {width:.3f} um from {place(start, units)} to {place(end, units)}")
+                     f"{amps * 1e3:.4g} mA on {width:.3f} um from {place(start, units)} to {place(end, units)}",
+                     {"amps": amps * scale, "size": f"{width:.3f} um", "density": density, "unit": "mA/um",
+                      "limit": limit, "x": (start[1] + end[1]) / 2 / units, "y": (start[2] + end[2]) / 2 / units})
     return worst
 
 
@@ -330,7 +332,10 @@ def check_vias(net, layer, rows, arrays, limit, units, scale, allowed_share):
                     worst = (ratio, f"{share:.4g} mA/cut of {allowed_share * limit:.4g}",
                              f"{amps[node] * 1e3:.4g} mA over {max(cuts[node], 1)} of {len(array.cuts)} cuts "
                              f"at the {node[0]} node {place(node, units)}, array at "
-                             f"({um(center[0], units)}, {um(center[1], units)})")
+                             f"({um(center[0], units)}, {um(center[1], units)})",
+                             {"amps": amps[node] * scale, "size": f"{max(cuts[node], 1)} of {len(array.cuts)} cuts",
+                              "density": share, "unit": "mA/cut", "limit": limit,
+                              "x": node[1] / units, "y": node[2] / units})
     return worst
 
 
@@ -402,15 +407,40 @@ def run(arguments):
           f"of {arguments.lef}")
     print(f"{'net':<6}{'layer':<11}{'segments':>9}{'ratio':>8}  {'density of allowed':<28}place")
     failed = False
+    worst = {}
     for net, path in paths.items():
         rows = read_segments(path, units)
         results = check_net(net, rows, order, kinds, limits, wires, arrays, units,
                             arguments.scale, arguments.fraction)
-        for layer, (count, ratio, density, where) in results.items():
+        for layer, (count, ratio, density, where, figures) in results.items():
             verdict = "" if ratio < 1 else "  FAIL"
             failed |= ratio >= 1
             print(f"{net:<6}{layer:<11}{count:>9}{ratio:>8.3f}  {density:<28}{where}{verdict}")
+            if layer not in worst or ratio > worst[layer][0]:
+                worst[layer] = (ratio, net, figures)
+    if arguments.layers:
+        print_layers(worst, order, kinds, arguments.scale, arguments.fraction)
     return failed
+
+
+def print_layers(worst, order, kinds, scale, fraction):
+    """The worst segment of each layer over all nets, as a table."""
+    headings = ["layer", "net", f"current x{scale:g} (mA)", "width or cuts", "density", "LEF limit",
+                "of limit", f"of {fraction:.0%}", "x (um)", "y (um)"]
+    lines = []
+    for layer in sorted(worst, key=lambda name: (kinds[name] == "CUT", order.index(name))):
+        ratio, net, figures = worst[layer]
+        lines.append([layer, net, f"{figures['amps'] * 1e3:.4g}", figures["size"],
+                      f"{figures['density']:.4g} {figures['unit']}", f"{figures['limit']:.4g}",
+                      f"{figures['density'] / figures['limit']:.1%}", f"{ratio:.1%}",
+                      f"{figures['x']:.2f}", f"{figures['y']:.2f}"])
+    widths = [max(len(cell) for cell in column) for column in zip(headings, *lines)]
+    rule = "  ".join("=" * width for width in widths)
+    print()
+    print(rule)
+    for line in [headings, None, *lines]:
+        print(rule if line is None else "  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
+    print(rule)
 
 
 def main():
@@ -424,6 +454,7 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--scale", type=float, default=1.25, help="factor on the analysed current")
     parser.add_argument("--fraction", type=float, default=0.70, help="share of the LEF's limit allowed")
+    parser.add_argument("--layers", action="store_true", help="also print the worst segment of each layer")
     arguments = parser.parse_args()
     try:
         failed = run(arguments)

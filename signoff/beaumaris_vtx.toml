@@ -14,6 +14,12 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# power and drop at the peak workload: seven whole event periods of the sustained run,
+# from the first close to the last, without the reset, settings writes and drain
+[power]
+from_ns = 18672
+to_ns = 100346
+
 [[mode]]
 name = "func"
 sdc = ["constraints/beaumaris_vtx_func.sdc"]
