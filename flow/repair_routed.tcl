@@ -5,8 +5,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set database $::env(RESULTS_DIR)/$::env(BVTX_DB)
 read_db $database
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(BVTX_ROOT)/constraints/beaumaris_vtx_$::env(BVTX_MODE).sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -21,6 +19,12 @@ exec env BVTX_DB_PATH=$database BVTX_SPEF_STEM=$spef_stem \
 foreach corner [get_scenes] {
   read_spef -corner $corner ${spef_stem}_$corner.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC
+# picks when it is read. Read before the extracted tree, it took another register than
+# sign-off does, and port paths moved by up to 87 ps.
+set ::clock_tree_built 1
+read_sdc $::env(BVTX_ROOT)/constraints/beaumaris_vtx_$::env(BVTX_MODE).sdc
 report_worst_slack -max
 report_worst_slack -min
 

@@ -8,12 +8,6 @@ if {[info exists ::env(BVTX_DB)]} {
 read_db $::env(RESULTS_DIR)/$database
 source $::env(LAYER_PARASITICS_FILE)
 
-# port budgets count from the tree once it is built
-if {[string index $database 0] >= 4} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(BVTX_ROOT)/constraints/beaumaris_vtx_$::env(BVTX_MODE).sdc
-
 # routed databases on each corner's extracted parasitics, as sign-off extracts them;
 # estimates before
 set stem [file rootname $database]
@@ -31,6 +25,13 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+
+# Port budgets count from the tree once it is built, from the register nearest the mean
+# clock arrival, which the SDC picks when it is read: so the parasitics come first.
+if {[string index $database 0] >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(BVTX_ROOT)/constraints/beaumaris_vtx_$::env(BVTX_MODE).sdc
 
 report_wns
 report_tns
