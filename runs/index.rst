@@ -5,6 +5,22 @@ Each run that decided something has a record of its own. Figures are the flow's 
 reports at the slow corner in ``func`` unless a row says otherwise. Sign-off's figures
 are in the records of the sign-off runs and in ``signoff.csv``.
 
+The commit of a run is the commit whose files it was built from. The flow keeps a digest
+of each stage's inputs (its hook scripts, its settings in ``flow/config.mk`` and the
+database it reads) beside the results, and route-4 and route-5 were matched to commits by
+recomputing those digests from ``git`` history. Runs route-1 to route-3 were built before
+the clock tree and routing flow was first committed (0d907cd), and their digests have
+since been overwritten, so they are given as uncommitted changes on top of the commit
+that was current when they finished. A sign-off run names the commit that was current
+when it started, and its own report lists the hashes of the RTL, constraints and
+testbench that it read.
+
+Hold buffers are the cells named ``hold<N>`` by the repair (all of them
+``sg13g2_dlygate4sd3_1``), counted in the routed database that the run left, with their
+cell area. Where that database was not kept they are marked "not counted". The flow log
+of one run reports more insertions than its database holds, because later repair steps
+remove or replace some of them, so the log's sums are not used here.
+
 .. list-table::
    :header-rows: 1
 
@@ -17,6 +33,7 @@ are in the records of the sign-off runs and in ``signoff.csv``.
      - overflow
      - DRC
      - cell area (um2)
+     - hold buffers
      - record
    * - place-flat-6
      - 87194ce
@@ -27,6 +44,7 @@ are in the records of the sign-off runs and in ``signoff.csv``.
      - not run
      - not run
      - not kept
+     - none (before the tree)
      - :doc:`place_6`
    * - place-6
      - 87194ce
@@ -37,16 +55,18 @@ are in the records of the sign-off runs and in ``signoff.csv``.
      - not run
      - not run
      - not kept
+     - none (before the tree)
      - :doc:`place_6`
    * - synth-layers
      - be21f5f
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
      - 513,244 at LAYERS 5
+     - none (before the tree)
      - :doc:`synth_layers`
    * - place-5
      - be21f5f
@@ -57,19 +77,67 @@ are in the records of the sign-off runs and in ``signoff.csv``.
      - not run
      - not run
      - 536,731
+     - none (before the tree)
      - :doc:`place_5`
+   * - route-1
+     - uncommitted changes on top of b396352 (RTL of be21f5f)
+     - GDS
+     - -0.049 (flow)
+     - not kept
+     - -0.027 (fast, flow)
+     - 0
+     - router 0, see signoff-1
+     - see signoff-1
+     - 218 (3,560 um2)
+     - :doc:`route`
+   * - route-2
+     - uncommitted changes on top of b396352 (RTL of be21f5f)
+     - GDS
+     - -0.070 (flow)
+     - not kept
+     - -0.012 (fast, flow)
+     - 0
+     - router 0, sign-off not run
+     - not kept
+     - not counted
+     - :doc:`route`
    * - route-3
-     - be21f5f
+     - uncommitted changes on top of dbcefd6 (RTL of be21f5f)
      - GDS
      - +0.118 (flow)
      - 0
      - +0.051 (fast, flow)
      - 0
-     - not run
+     - router 0, sign-off not run
      - 728,837
+     - 189 (3,086 um2)
+     - :doc:`route`
+   * - route-4
+     - 0d907cd from synthesis to the clock tree (routing and final stages not proven, see
+       below)
+     - GDS
+     - see signoff-2
+     - see signoff-2
+     - see signoff-2
+     - 0
+     - router 0, see signoff-2
+     - see signoff-2
+     - 244 (3,984 um2)
+     - :doc:`route`
+   * - route-5
+     - 5fad9ff for routing and the final stage, on route-4's floorplan, placement and clock
+       tree (0d907cd)
+     - GDS
+     - see signoff-3
+     - see signoff-3
+     - see signoff-3
+     - 0
+     - router 0, see signoff-3
+     - see signoff-3
+     - 244 (3,984 um2)
      - :doc:`route`
    * - signoff-1 (route-1)
-     - be21f5f
+     - b396352
      - sign-off
      - -0.669
      - -22.32
@@ -77,6 +145,7 @@ are in the records of the sign-off runs and in ``signoff.csv``.
      - 0
      - 84
      - 728,766
+     - 218 (3,560 um2)
      - :doc:`signoff_1`
    * - signoff-2 (route-4)
      - 0d907cd
@@ -87,15 +156,52 @@ are in the records of the sign-off runs and in ``signoff.csv``.
      - 0
      - 72 markers and 32 off-grid pin markers
      - 735,530
+     - 244 (3,984 um2)
      - :doc:`signoff_2`
    * - signoff-3 (route-5)
-     - 0d907cd
+     - 5fad9ff
      - sign-off
      - -0.019
      - -0.034
-     - see record
+     - +0.051 (fast, shift and func)
      - 0
-     - see record
-     - see record
+     - 0
+     - 735,634
+     - 244 (3,984 um2)
      - :doc:`signoff_3`
 
+Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
+were redone for route-5 in the same work area, which replaced their digests, so those two
+stages cannot be matched to a commit. Route-4 finished 13 minutes after 0d907cd was
+committed, and its final stage predates ``flow/supply_eco.tcl``. The final stage that
+route-5 ran reads ``flow/supply_eco.tcl``, which first appears in 5fad9ff, and 5fad9ff
+also changed ``flow/supply_pins.tcl``, which the floorplan reads. A clean build of 5fad9ff
+would therefore redo the floorplan and need not give route-5's database exactly.
+
+Run route-1's flow figures for setup and hold are the flow's own, which use its nominal
+extraction. The hold buffers of route-3 were counted on its kept copy of the routed
+database, those of route-1, route-4 and route-5 on the databases that signoff-1, signoff-2
+and signoff-3 read.
+
+Violations by class
+-------------------
+
+Each class of violation that a sign-off run or the flow has reported so far has a record
+of its cause, fix and figures.
+
+===========================  ======================  =====================================
+class                        record                  state at signoff-3
+===========================  ======================  =====================================
+setup                        :doc:`setup`            open, -0.019 ns on 2 endpoints
+hold                         :doc:`hold`             met, +0.051 ns
+electrical (SRAM pin loads)  :doc:`electrical`       open, 7 SRAM outputs and 1 enable
+clocks                       :doc:`clocks`           met, slew 113 ps
+scan latches and crossings   :doc:`structure`        met
+DRC                          no record yet           clean, density not checked
+antenna                      no record yet           met, never failed at sign-off
+LVS                          no record yet           clean, never failed
+IR drop                      :doc:`power_peak`       met, never failed
+===========================  ======================  =====================================
+
+Other records: :doc:`correlation` (the flow's timing against sign-off's on route-5) and
+:doc:`placement_guides` (a failed attempt to hold the cluster decision to a box).

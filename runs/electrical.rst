@@ -1,0 +1,42 @@
+Electrical limits at the SRAM pins
+==================================
+
+The SRAM macros' Liberty limits a pin's load to 64 fF and its input slew to 0.5952 ns at
+the slow corner. Layer 4's SRAMs have missed these limits in every sign-off run. Their read
+registers are placed away from the macros, towards the cone engine, so the SRAM outputs
+and enables drive long wires.
+
+.. code-block:: text
+
+   signoff-1  fail slew/func/slow_1p08V_125C: 3 pins over; worst
+              g_layer[4].u_map/u_sram0/u_macro/A_REN 0.6217 ns (at most 0.5952)
+              fail capacitance/func/slow_1p08V_125C: 4 pins over; worst _07_/Y 332.6 fF
+              (at most 300), g_layer[4].u_map/u_sram0/u_macro/A_DOUT[14] 95.28 fF (at most 64)
+   signoff-2  fail capacitance/func/slow_1p08V_125C: 14 pins over; worst
+              g_layer[4].u_map/u_sram0/u_macro/A_DOUT[9] 100.2 fF (at most 64)
+   signoff-3  fail slew/func/slow_1p08V_125C: 1 pins over; worst
+              g_layer[4].u_map/u_sram0/u_macro/A_MEN 0.7106 ns (at most 0.5952)
+              fail capacitance/func/slow_1p08V_125C: 7 pins over; worst
+              g_layer[4].u_map/u_sram0/u_macro/A_DOUT[14] 81.49 fF (at most 64)
+
+The same pins fail in ``shift``. Signoff-1's capacitance list holds three SRAM outputs
+(``A_DOUT[14]``, ``A_DOUT[12]`` and ``A_DOUT[8]``) and one standard cell output
+(``_07_/Y``), and its slew list ``A_REN``, ``A_DIN[30]`` and ``A_DIN[26]``. The flow's
+repair with margins (0d907cd) cleared the inputs but left 14 outputs over in signoff-2.
+Commit 73dc4ca runs ``repair_design`` on the routed database against the SRAMs' own
+limits, which halved the outputs over and shortened the worst by 19 fF. The repair cannot
+buffer the first wire segment of an SRAM output net, so it cannot finish the job.
+
+=============================  ==========  ==========  ==========
+figure at the slow corner      signoff-1   signoff-2   signoff-3
+=============================  ==========  ==========  ==========
+SRAM outputs over 64 fF        3           14          7
+other pins over capacitance    1           0           0
+worst SRAM output (fF)         95.28       100.2       81.49
+SRAM inputs over slew          3           1           1
+worst SRAM input slew (ns)     0.6217      0.7218      0.7106
+=============================  ==========  ==========  ==========
+
+Signoff-2's full pin lists were overwritten by signoff-3, so only its console lines are
+kept. The miss is open in ``signoff/pending``. The next fix is a placement group that
+keeps each layer's read registers in its channel.
