@@ -7,7 +7,7 @@ FLOW_STAGE = python3 $(FLOW_DIR_MK)/stage.py --work $(FLOW_WORK) --cores $(FLOW_
 
 # Every stage restarts from the saved database of the stage before and runs again only
 # when the content of its inputs has changed.
-.PHONY: synth floorplan place cts route final flow-ci flow-image flow-final-image flow-report
+.PHONY: synth floorplan place cts route final flow-ci flow-image flow-final-image flow-report flow-pictures
 
 synth:
 	$(FLOW_STAGE) synth $(FLOW_ARGS)
@@ -48,3 +48,11 @@ flow-report: final
 	python3 scripts/clock_report.py --db $(FLOW_RESULTS)/4_cts.odb --mode func
 	python3 scripts/clock_report.py --db $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef --mode func
 	python3 scripts/clock_report.py --db $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef --mode shift
+
+# pictures of the routed block by unit and of its power grid
+flow-pictures: final
+	BVTX_ODB=$(FLOW_RESULTS)/6_final.odb BVTX_GEOMETRY=$(FLOW_WORK)/geometry.txt \
+	  BVTX_GRID_IMAGE=$(FLOW_WORK)/grid.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/geometry.txt $(FLOW_WORK)/block.png \
+	  --small $(FLOW_WORK)/block_small.png --caption "$(PICTURE_CAPTION)"

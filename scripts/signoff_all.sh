@@ -22,7 +22,7 @@ step() {
 }
 
 # sign-off, then the project's own checks of what it does not judge
-step "sign-off" signoff run $config -j "${JOBS:-8}" --out $out
+step "sign-off" signoff run $config -j "${JOBS:-8}" --record --out $out
 step "four-state simulation" python3 tests/fourstate/run_fourstate.py
 step "scan flush through every chain" python3 tests/scan/scan_flush.py $final
 step "current density at 1.25 times the workload's power" python3 scripts/current_density.py $out/ir --odb $final

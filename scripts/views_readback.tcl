@@ -1,0 +1,110 @@
+set step $::env(BVTX_STEP)
+set out [open $::env(BVTX_OUT) w]
+
+proc slack_table {handle} {
+  foreach port [get_ports *] {
+    set slacks "[get_property $port slack_max]\t[get_property $port slack_min]"
+    puts $handle "slack\t[get_full_name $port]\t$slacks"
+  }
+}
+
+# abstract against the kit's technology
+if {$step eq "lef"} {
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+  read_lef $::env(BVTX_FILE)
+  set master [[ord::get_db] findMaster beaumaris_vtx]
+  if {$master eq "NULL"} {
+    utl::error FLW 970 "no macro beaumaris_vtx in $::env(BVTX_FILE)"
+  }
+  puts $out "class\t[$master getType]"
+  puts $out "size\t[$master getWidth]\t[$master getHeight]"
+  foreach term [$master getMTerms] {
+    set layers {}
+    foreach mpin [$term getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    puts $out "pin\t[$term getName]\t[$term getSigType]\t[$term getIoType]\t[lsort -unique $layers]"
+  }
+  foreach box [$master getObstructions] {
+    puts $out "obstruction\t[[$box getTechLayer] getName]"
+  }
+  close $out
+  exit
+}
+
+# liberty by OpenSTA alone
+if {$step eq "liberty"} {
+  read_liberty $::env(BVTX_FILE)
+  set library [lindex [get_libs *] 0]
+  set cell [get_lib_cells [get_name $library]/beaumaris_vtx]
+  foreach pin [get_lib_pins [get_name $library]/beaumaris_vtx/*] {
+    set name [get_name $pin]
+    set clock [expr {$name in {clk pclk} ? [get_property $pin is_clock] : 0}]
+    puts $out "pin\t$name\t[get_property $pin direction]\t$clock"
+  }
+  foreach arcs [$cell timing_arc_sets] {
+    set from [$arcs from]
+    set source [expr {$from eq "NULL" ? "" : [$from name]}]
+    puts $out "arc\t$source\t[[$arcs to] name]\t[$arcs role]"
+  }
+  close $out
+  exit
+}
+
+set corner $::env(BVTX_CORNER)
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
+
+# stand-alone constraints on the routed block
+if {$step eq "constraints"} {
+  read_db $::env(BVTX_ODB)
+  read_liberty $cells
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
+  read_spef $::env(BVTX_SPEF)
+  read_sdc $::env(BVTX_FILE)
+  slack_table $out
+
+  # Port constraints for the chip level. Each port delay is moved from its reference pin
+  # onto the block's clock pin by the pin's clock arrival, late for -max and early for
+  # -min, added to an input delay and taken from an output delay.
+  set handle [open $::env(BVTX_FILE)]
+  set text [string map [list "\\\n" ""] [read $handle]]
+  close $handle
+  set top [open $::env(BVTX_TOP_SDC) w]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+           $line match command value options pin rest]} {
+      set bound [expr {[string match "*-max*" $options] ? "max" : "min"}]
+      set arrival [get_property [get_pins $pin] arrival_${bound}_rise]
+      if {$command eq "set_output_delay"} {
+        set arrival [expr {-$arrival}]
+      }
+      puts $top "$command [format %.6f [expr {$value + $arrival}]] $options $rest"
+    } elseif {[regexp {get_(cells|pins)|^set_timing_derate|^current_design} $line]} {
+      # the model carries the block's own exceptions and derates
+      continue
+    } else {
+      puts $top $line
+    }
+  }
+  close $top
+  close $out
+  exit
+}
+
+# the block's model in a small top
+if {$step eq "top"} {
+  read_liberty $cells
+  read_liberty $::env(BVTX_FILE)
+  read_verilog $::env(BVTX_TOP_V)
+  link_design beaumaris_vtx_top
+  read_sdc $::env(BVTX_TOP_SDC)
+  slack_table $out
+  close $out
+  exit
+}
+
+utl::error FLW 971 "unknown step $step"
