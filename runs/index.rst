@@ -203,5 +203,6 @@ LVS                          no record yet           clean, never failed
 IR drop                      :doc:`power_peak`       met, never failed
 ===========================  ======================  =====================================
 
-Other records: :doc:`correlation` (the flow's timing against sign-off's on route-5) and
+Other records: :doc:`clock_tree` (latency, skew and hold buffers by group on route-5),
+:doc:`correlation` (the flow's timing against sign-off's on route-5) and
 :doc:`placement_guides` (a failed attempt to hold the cluster decision to a box).
