@@ -43,6 +43,19 @@ step "early sign-off on the placed database" \
 step "floorplan check rejects a bad input" \
   rejects python3 scripts/floorplan_check.py --def tests/cases/floorplan/wrong_orientation.def
 
+# power and current density tables
+cases=tests/cases
+step "power tables on a good input" \
+  python3 scripts/power_tables.py $cases/power/within_budget --pins $cases/power/pins.tsv
+step "power tables reject an unreadable power" \
+  rejects python3 scripts/power_tables.py $cases/power/unreadable_power --pins $cases/power/pins.tsv
+step "power tables reject a missing drop log" \
+  rejects python3 scripts/power_tables.py $cases/power/missing_log --pins $cases/power/pins.tsv
+step "current density within its limit" \
+  python3 scripts/current_density.py $cases/current_density/within_limit --shapes $cases/current_density/shapes.tsv
+step "current density rejects a segment over its limit" \
+  rejects python3 scripts/current_density.py $cases/current_density/over_limit --shapes $cases/current_density/shapes.tsv
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
