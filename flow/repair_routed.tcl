@@ -12,13 +12,16 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 # Extraction rewrites the router's patches in a form that detailed routing refuses
 # (DRT-1010), so it runs in a session of its own. Each corner reads the parasitics that
 # sign-off extracts for it.
-set spef_stem $::env(RESULTS_DIR)/repair_$::env(BVTX_MODE)
-exec env BVTX_DB_PATH=$database BVTX_SPEF_STEM=$spef_stem \
-  [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-  $::env(BVTX_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner [get_scenes] {
-  read_spef -corner $corner ${spef_stem}_$corner.spef
+proc read_extracted {database} {
+  set spef_stem $::env(RESULTS_DIR)/repair_$::env(BVTX_MODE)
+  exec env BVTX_DB_PATH=$database BVTX_SPEF_STEM=$spef_stem \
+    [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(BVTX_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner [get_scenes] {
+    read_spef -corner $corner ${spef_stem}_$corner.spef
+  }
 }
+read_extracted $database
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC
 # picks when it is read. Read before the extracted tree, it took another register than
@@ -28,15 +31,56 @@ read_sdc $::env(BVTX_ROOT)/constraints/beaumaris_vtx_$::env(BVTX_MODE).sdc
 report_worst_slack -max
 report_worst_slack -min
 
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+# Nets of new, resized and moved cells lose their wires and are routed again.
+proc reroute {round} {
+  upvar before before
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] \
+        && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 941 "round $round: [dict size $touched] nets to route again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(BVTX_MODE)_routed_repair_$round.rpt
+  source $::env(BVTX_ROOT)/flow/supply_connect.tcl
+  if {[dict size $touched]} {
+    set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc_$::env(BVTX_MODE)_repair_$round.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_$::env(BVTX_MODE)_repair.log -verbose 1]
+    detailed_route {*}$arguments
+    for {set count 0} {$count < 3 && [check_antennas]} {incr count} {
+      repair_antennas
+      detailed_route {*}$arguments
+    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_$::env(BVTX_MODE)_repair_$round.log
+}
+
+proc snapshot {} {
+  upvar before before
+  array unset before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 }
 
 # Removing a buffer would join two routed nets, so repair only adds and resizes. The
-# SRAM outputs and enables are held to their own Liberty limits here as well, because
-# their extracted wires came out above what placement estimated.
+# SRAM outputs and enables are held to their own Liberty limits here as well.
 source $::env(BVTX_ROOT)/flow/routing_layers.tcl
+snapshot
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
@@ -44,49 +88,26 @@ repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
   -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
+reroute 1
+write_db $database
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] \
-      && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-utl::info FLW 941 "[dict size $touched] nets to route again"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(BVTX_MODE)_routed_repair.rpt
-source $::env(BVTX_ROOT)/flow/supply_connect.tcl
-
-if {[dict size $touched]} {
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc_$::env(BVTX_MODE)_repair.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_$::env(BVTX_MODE)_repair.log -verbose 1]
-  detailed_route {*}$arguments
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$arguments
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_$::env(BVTX_MODE)_repair.log
+# A buffer that the first round placed on the estimate of its new net's route can meet
+# a longer extracted wire and the antenna diodes on it (clear_addr's buffers drove 360 fF
+# against 300 in one run), so a second round repairs slew and capacitance again.
+read_extracted $database
+report_worst_slack -max
+report_worst_slack -min
+snapshot
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+reroute 2
 write_db $database
 
 # slack after the ECO, on the new routes
-exec env BVTX_DB_PATH=$database BVTX_SPEF_STEM=$spef_stem \
-  [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-  $::env(BVTX_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner [get_scenes] {
-  read_spef -corner $corner ${spef_stem}_$corner.spef
-}
+read_extracted $database
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators

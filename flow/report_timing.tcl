@@ -95,6 +95,11 @@ report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_co
 
 # units against their boxes: extent, wire length and worst slack
 source $::env(BVTX_ROOT)/flow/unit_boxes.tcl
+set endpoint_slacks {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 2.0 -sort_by_slack] {
+  lappend endpoint_slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
 set lines [list "units: $database, $::env(BVTX_MODE) mode, slow corner, wire length as half perimeters"]
 dict for {name entry} [unit_boxes] {
   lassign $entry box patterns
@@ -126,12 +131,17 @@ dict for {name entry} [unit_boxes] {
     set longest [expr {max($longest, $net_length)}]
   }
   set worst none
-  set cells [get_cells [lmap inst $insts {$inst getName}]]
-  foreach path [find_timing_paths -to [get_pins -of_objects $cells -filter "direction == input"] \
-      -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
-    set worst [format %.3f [get_property $path slack]]
+  foreach inst $insts {
+    set unit_of([string map {\\ ""} [$inst getName]]) $name
   }
-  lappend lines [format "%-10s %6d cells  extent %.1f %.1f %.1f %.1f um  half perimeters %.0f um  longest %.0f um  worst setup %s ns" \
+  foreach {endpoint slack} $endpoint_slacks {
+    regsub {/[^/]+$} $endpoint {} cell
+    if {[info exists unit_of($cell)] && $unit_of($cell) eq $name} {
+      set worst [format %.3f $slack]
+      break
+    }
+  }
+  lappend lines [format "%-10s %6d cells  extent %.1f %.1f %.1f %.1f um  half perimeters %.0f um  longest %.0f um  worst setup %s ns (none: above 2 ns)" \
     $name [llength $insts] [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom] \
     [ord::dbu_to_microns $right] [ord::dbu_to_microns $top] [ord::dbu_to_microns $length] \
     [ord::dbu_to_microns $longest] $worst]
