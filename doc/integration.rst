@@ -38,14 +38,59 @@ the technology LEF. The rules are nominal, so the slow corner takes 1.12 times t
 capacitance and the fast corner 0.88 times, as in sign-off. The timing libraries are
 those the flow reads (the platform's standard cells and the kit's SRAM).
 
+Timing models
+~~~~~~~~~~~~~
+
 Each timing model is written in an OpenROAD session of its own with only its corner
-loaded, its SPEF, and the clock tree propagated. The clock ports are ideal when the model
-is written, so the chip's own clock driver is counted once. The data ports keep the
-specification's driving cell, because the model's setup and hold values are single
-numbers and take the slew that the driver gives at the port. The models contain the
-block's 5% on-chip variation derates, so the chip must not derate the block's arcs again.
-Shift mode has no model; scan timing at the chip level uses the netlist, the SPEF and
-the shift constraints.
+loaded, its SPEF, and the clock tree propagated. The arcs begin at the block's pins.
+Every input, the clock ports included, takes the transition that the specification's
+driving cell (``sg13g2_buf_4``) gives at the port, but not the cell's delay, because
+``write_timing_model`` counts a driving cell's delay into every arc and the chip's own
+driver would add its delay again. Shift mode has no model. Scan timing at the chip level
+uses the netlist, the SPEF and the shift constraints.
+
+The models are nominal. ``write_timing_model`` ignores ``set_timing_derate``, so the arcs
+contain none of the block's 5% on-chip variation derates, and the chip's own derates act
+on the model's clock to output arcs like on any cell arc. The setup or hold value of an
+input is a single number, the data delay less the clock latency to the capturing
+register, and a derate can't act on its two parts in opposite directions. The block's own
+slack at an input is therefore lower than the model's by up to 5% of the data delay and
+the clock latencies behind it. The read-back writes this allowance for every port and
+corner (``readback/allowance_slow.tsv`` and so on), and chip-level paths into the block's
+inputs must keep it as slack. With the chip's derates the outputs read pessimistic
+instead, by 5% of the reference pin's latency (69 to 156 ps at the slow corner on the
+database below).
+
+The largest allowances on the clock-tree database of the current layout (``4_cts.odb``,
+parasitics estimated from placement) are listed below. The routed database's figures
+will differ.
+
+======  ==========================  ==========================
+corner  setup (ps)                  hold (ps)
+======  ==========================  ==========================
+slow    602 (``hit_eta[24]``)       350 (``scan_in[0]``)
+typ     389 (``hit_eta[24]``)       230 (``scan_in[6]``)
+fast    266 (``hit_eta[24]``)       164 (``scan_in[6]``)
+======  ==========================  ==========================
+
+Port constraints at the chip level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where only the model's ports exist, a port delay moves from its reference pin to the
+block's clock pin by the clock latency from that pin to the reference pin (late for
+``-max``, early for ``-min``). It is added to an input delay and subtracted from an
+output delay. The latency is taken as the model takes it, without the driving cell on the
+clock port and without derates, so the model in a top gives the block's nominal port
+slacks. The read-back writes the chip-level port constraints
+this way for each corner (``readback/top_slow.sdc`` and so on).
+
+The reset bounds (``set_max_delay -ignore_clock_latency`` from ``rst_n`` and ``presetn``)
+ignore the clock latency at both ends, but the model's recovery arc has the capturing
+register's clock latency already taken off. At the chip level each bound must therefore
+be reduced by the longest clock latency of the registers behind the port. ``presetn``
+reaches reset synchronizers on both the ``pclk`` and the ``clk`` tree, so its reduced
+bound is pessimistic by the spread of their latencies (1.45 ns at the slow corner on the
+clock-tree database). The read-back writes the reduced bounds with the port constraints.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -62,10 +107,12 @@ stand-alone file on the netlist with the same SPEF gives the committed constrain
 port slacks to 0.5 ps. After a change to the committed constraints the stand-alone files
 must be written again, and they are never edited by hand.
 
-At the chip level, where only the model's ports exist, a port delay moves from its
-reference pin to the block's clock pin by that pin's clock arrival (late for ``-max``,
-early for ``-min``). It is added to an input delay and subtracted from an output delay.
-The read-back writes the chip-level port constraints this way for each corner.
+Port slacks are taken from the timing paths through each port. OpenSTA's slack property
+of a port also reads a number where no path exists, taken from the port's arrival alone.
+It did so for ``test_mode`` (held by case analysis) and ``apb_wdata[31:27]`` (unused) in
+shift mode with the stand-alone constraints but not with the committed ones, which gave
+the earlier mismatch of -11.18 ns, and the Liberty check then asked for arcs on ports
+without a path.
 
 Read-back
 ~~~~~~~~~
@@ -78,27 +125,24 @@ view that does not match:
   obstruction on every routing layer from Metal1 to TopMetal2
 * each Liberty in OpenSTA: every port as a pin, ``clk`` and ``pclk`` as clocks with
   their clock tree arcs, setup and hold arcs on every input and a clock to output arc
-  on every output that the block's own timing constrains, and the same arcs at every
-  corner
+  on every output that has a timing path in the block's own timing, and the same arcs at
+  every corner
 * each stand-alone SDC on the routed database with the corner's SPEF: the port slacks of
   the committed constraints to 0.5 ps, and no ``source`` of sign-off's procedures
-* each model in a small top that instantiates the block from its Liberty, with the same
-  clocks, loads, driving cells and port delays moved to the clock pin: the port slacks
-  of the block's own timing to 50 ps
+* each model in a small top that instantiates the block from its Liberty, with the
+  chip-level port constraints: the port slacks of the block timed under the constraints
+  the model was written from (input transitions in place of driving cells, no derates)
+
+The model's arcs are written to 0.01 ps, so the model check allows 1 ps. An output's
+arc stands for its driver and the wire to the port, and may also differ by that wire's
+delay. The setup slack of a reduced reset bound may read lower than the block's by the
+latency spread of its registers, never higher. The clock ports are not compared, since
+their slack in the block is that of the worst register path inside it.
 
 The Liberty check was seen to fail on a model with the setup arc of ``hit_valid[0]``
-removed (``tests/cases/views/missing_arc.py`` writes it from a fresh model).
-
-The last check fails, so ``make views`` fails, and the timing models are not fit for
-hand-off yet. On the route-5 database, 550 to 590 of 608 port slacks per corner differ
-from the block's own timing by 56 ps to 0.3 ns. ``presetn`` setup reads 1.58 ns too
-optimistic at the slow corner, because a model can't carry the reset's
-``set_max_delay -ignore_clock_latency``, and hold reads 0.2 to 0.3 ns too optimistic at
-many ports. The models' single-number arcs leave out the clock slew, which is a likely
-cause, not yet confirmed. The models also have no arcs on ``apb_wdata[31:27]`` and
-``apb_rdata[31:27]``, which the registers don't use. In shift mode, ``test_mode`` and
-``apb_wdata[31:27]`` read -11.18 ns with the stand-alone constraints against no slack
-with the committed ones, not yet explained. ``make signoff`` does not depend on the views.
+removed (``tests/cases/views/missing_arc.py`` writes it from a fresh model), and the model
+check on a model with that arc made 2 ps longer (``tests/cases/views/shifted_arc.py``).
+``make signoff`` does not depend on the views.
 
 Clocks and resets
 -----------------
@@ -152,11 +196,38 @@ pins of each net held at one voltage. The chip's trunk therefore may drop at mos
 pins of a net at different voltages shifts current between them, and that case was not
 analysed.
 
+Pins and keep-outs
+------------------
+
+The signal pins sit on the die edge, on Metal3 (0.2 x 0.72 um) on the west and east
+sides and on Metal2 (0.2 x 0.72 um) on the south side. The north side has only the supply
+pins on TopMetal2.
+
+==========================================  =====  ==================================
+ports                                       side   span along the edge (um)
+==========================================  =====  ==================================
+``hit_*``, ``seed_*``                       west   y = 191.0 to 1,003.3
+``clk``, ``rst_n``                          west   y = 652.2 and 522.8, between the
+                                                   SRAM rows
+``dec_*``                                   east   y = 212.8 to 416.1
+``apb_*``, ``pclk``, ``presetn``            south  x = 30.1 to 493.8, west of the
+                                                   south SRAM row
+``scan_*``, ``test_mode``                   south  x = 1,792.7 to 2,017.3, east of
+                                                   the south SRAM row
+``VDD``, ``VSS``                            north  five pins each, see Power
+==========================================  =====  ==================================
+
+The spans are those of the placed database of run route-7. The pin placer may move a
+pin along its span in a later run, but never to another side, because the floorplan
+check fails a pin on the wrong side. The chip needs no keep-out beyond the block's
+outline, since the core ring and the SRAMs lie at least 30.24 um inside the die edge and
+the block's LEF obstructs every layer over the whole outline.
+
 Routing over the block
 ----------------------
 
 The block uses Metal1 to Metal5 and TopMetal1 for signals, and TopMetal2 for its own
-power mesh. Nothing of the chip may be routed over it.
+power mesh. Nothing of the chip may be routed over it, on any layer.
 
 Test
 ----

@@ -44,37 +44,63 @@ if {$step eq "constraints"} {
   cd $here
   write_sdc -no_timestamp -digits 6 $views/beaumaris_vtx_${mode}_$corner.sdc
 
+  # Slacks come from the paths through each port. A port's slack property also reads a
+  # number where no path exists (unused inputs, inputs held by case analysis).
   set table [open $work/ports_${mode}_$corner.tsv w]
   foreach port [get_ports *] {
-    set slacks "[get_property $port slack_max]\t[get_property $port slack_min]"
-    puts $table "[get_full_name $port]\t$slacks"
+    set slacks {}
+    foreach side {max min} {
+      set worst INF
+      foreach path [find_timing_paths -through $port -path_delay $side] {
+        set slack [get_property $path slack]
+        if {$worst eq "INF" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend slacks $worst
+    }
+    puts $table "[get_full_name $port]\t[join $slacks \t]"
   }
   close $table
+
+  # slew of the driving cell at each input, for the model
+  if {$mode eq "func"} {
+    set table [open $work/slews_$corner.tsv w]
+    foreach port [all_inputs] {
+      set slews "[get_property $port slew_max_rise]\t[get_property $port slew_max_fall]"
+      puts $table "[get_full_name $port]\t$slews"
+    }
+    close $table
+  }
   exit
 }
 
-# Timing model from the functional constraints. The clock ports lose their driving cell,
-# because its delay would be counted into every arc and again by the chip's own driver.
-# The data ports keep theirs, since the model's checks are scalar and take the slew the
-# driver gives at the port.
+# Timing model from the functional constraints. write_timing_model counts a driving
+# cell's delay into every arc, where the chip's own driver would add it again, so each
+# input takes the slew of the driving cell as an input transition instead. The model
+# ignores set_timing_derate, so the derates are left out to make the model's constraints
+# time the block exactly as the model does.
 set handle [open $views/beaumaris_vtx_func_$corner.sdc]
 set text [read $handle]
 close $handle
-set clocks [regexp -all -inline {create_clock [^\n]*\[get_ports \{([^\}]+)\}\]} $text]
 set kept {}
+set dropped 0
 foreach line [split $text "\n"] {
-  set drop 0
-  foreach {match port} $clocks {
-    if {[string match "set_driving_cell *\\\[get_ports {$port}\\\]" $line]} {
-      set drop 1
-    }
-  }
-  if {!$drop} {
+  if {[string match "set_driving_cell *" $line]} {
+    incr dropped
+  } elseif {![string match "set_timing_derate *" $line]} {
     lappend kept $line
   }
 }
-if {[llength $clocks] == 0 || [llength $kept] == [llength [split $text "\n"]]} {
-  utl::error FLW 960 "no clock driving cell to remove in the $corner constraints"
+set handle [open $work/slews_$corner.tsv]
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign [split $line "\t"] port rise fall
+  lappend kept "set_input_transition -rise $rise \[get_ports {$port}\]"
+  lappend kept "set_input_transition -fall $fall \[get_ports {$port}\]"
+}
+close $handle
+if {$dropped != [llength [all_inputs]]} {
+  utl::error FLW 960 "$dropped driving cells for [llength [all_inputs]] inputs in the $corner constraints"
 }
 set handle [open $work/model_$corner.sdc w]
 puts $handle [join $kept "\n"]

@@ -14,10 +14,13 @@ ROUTING = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMe
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 # The stand-alone constraints must give the committed constraints' port slacks to the
-# digits they are written with. The model may differ by the slew it leaves out.
+# digits they are written with. The model is compared with the block timed as the model
+# was written, and its arcs are written to 0.01 ps. An output's table stands for its
+# driver and the wire to the port, so it may also differ by that wire's delay.
 SDC_TOLERANCE = 0.0005
-MODEL_TOLERANCE = 0.050
+MODEL_TOLERANCE = 0.001
 
+THREADS = "4"
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_readback.tcl")
 failures = []
 
@@ -28,7 +31,7 @@ def fail(message):
 
 
 def run(tool, step, out, **env):
-    command = [tool, "-no_init", "-no_splash", "-threads", "4", "-exit", TCL]
+    command = [tool, "-no_init", "-no_splash", "-threads", THREADS, "-exit", TCL]
     settings = dict(os.environ, BVTX_STEP=step, BVTX_OUT=out,
                     **{f"BVTX_{key.upper()}": value for key, value in env.items()})
     log = out + ".log"
@@ -82,7 +85,9 @@ def reference_slacks(views, mode, corner):
         return slacks(["slack"] + line.rstrip("\n").split("\t") for line in handle if line.strip())
 
 
-def compare(label, got, expected, tolerance):
+def compare(label, got, expected, tolerance, wires=None, spreads=None):
+    """Port slacks against the expected ones. An output may further differ by its wire
+    delay, and a bounded reset's setup may read pessimistic by its latency spread."""
     worst = 0.0
     checked = 0
     for port, reference in sorted(expected.items()):
@@ -96,11 +101,36 @@ def compare(label, got, expected, tolerance):
                 fail(f"{label}: {port} {kind} constrained on one side only ({want}, {have})")
                 continue
             checked += 1
-            worst = max(worst, abs(have - want))
-            if abs(have - want) > tolerance:
-                fail(f"{label}: {port} {kind} slack {have:.4f} against {want:.4f}")
+            limit = tolerance + (wires or {}).get(port, 0.0)
+            difference = have - want
+            if kind == "setup" and port in (spreads or {}):
+                difference = max(0.0, difference, -difference - spreads[port])
+            worst = max(worst, abs(difference))
+            if abs(difference) > limit:
+                fail(f"{label}: {port} {kind} slack {have:.4f} against {want:.4f}, "
+                     f"limit {limit * 1000:.1f} ps")
     print(f"{label}: {checked} port slacks, largest difference {worst * 1000:.1f} ps "
-          f"(limit {tolerance * 1000:.1f} ps)")
+          f"(limit {tolerance * 1000:.1f} ps{' and the wire delay' if wires else ''})")
+
+
+def allowance(corner, own, model, path):
+    """Writes how much the block's own slack at each input falls below the model's."""
+    worst = {"setup": (0.0, ""), "hold": (0.0, "")}
+    with open(path, "w") as handle:
+        handle.write("port\tsetup\thold\n")
+        for port, reference in sorted(model.items()):
+            terms = []
+            for kind, want, have in zip(("setup", "hold"), reference, own.get(port, (None, None))):
+                if want is None or have is None:
+                    terms.append("")
+                    continue
+                term = want - have
+                terms.append(f"{term:.4f}")
+                if term > worst[kind][0]:
+                    worst[kind] = (term, port)
+            handle.write(f"{port}\t{terms[0]}\t{terms[1]}\n")
+    print(f"{corner} model allowance at the inputs: setup {worst['setup'][0] * 1000:.0f} ps ({worst['setup'][1]}), "
+          f"hold {worst['hold'][0] * 1000:.0f} ps ({worst['hold'][1]})")
 
 
 def check_lef(views, work, ports):
@@ -174,9 +204,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--threads", default="4")
     parser.add_argument("--replace", action="append", default=[],
                         help="NAME=PATH reads PATH in place of the view NAME")
     args = parser.parse_args()
+    global THREADS
+    THREADS = args.threads
     start = time.time()
     views = os.path.abspath(args.views)
     work = os.path.join(views, "readback")
@@ -220,6 +253,8 @@ def main():
             if arcs[corner] != arcs[CORNERS[0]]:
                 fail(f"{corner} Liberty: arcs differ from the {CORNERS[0]} model's")
 
+    # A clock port's slack is the worst register path inside the block, which no model has.
+    data_ports = set(bits(ports)) - {"clk", "pclk"}
     top_verilog = os.path.join(work, "beaumaris_vtx_top.v")
     write_top(top_verilog, ports)
     for corner in CORNERS:
@@ -230,21 +265,31 @@ def main():
             if re.search(r"^\s*source\b|at_mean_arrival|/opt/signoff", text, re.M):
                 fail(f"{mode} {corner} constraints are not stand-alone")
                 continue
-            top_sdc = os.path.join(work, f"top_{mode}_{corner}.sdc")
             rows = run("openroad", "constraints", os.path.join(work, f"sdc_{mode}_{corner}.tsv"),
-                       corner=corner, file=sdc, odb=args.odb, top_sdc=top_sdc,
+                       corner=corner, file=sdc, odb=args.odb,
                        spef=files[f"beaumaris_vtx_{corner}.spef"])
-            expected = reference_slacks(views, mode, corner)
-            compare(f"{mode} {corner} stand-alone constraints", slacks(rows), expected,
-                    SDC_TOLERANCE)
-            if mode != "func" or not rows:
+            own = reference_slacks(views, mode, corner)
+            compare(f"{mode} {corner} stand-alone constraints", slacks(rows), own, SDC_TOLERANCE)
+            if mode != "func":
                 continue
+            top_sdc = os.path.join(work, f"top_{corner}.sdc")
+            rows = run("openroad", "block", os.path.join(work, f"block_{corner}.tsv"),
+                       corner=corner, file=os.path.join(views, "work", f"model_{corner}.sdc"),
+                       odb=args.odb, top_sdc=top_sdc, spef=files[f"beaumaris_vtx_{corner}.spef"])
+            if not rows:
+                continue
+            expected = {port: value for port, value in slacks(rows).items()
+                        if port in data_ports}
+            wires = {row[1]: float(row[2]) for row in rows if row[0] == "wire"}
+            spreads = {row[1]: float(row[2]) for row in rows if row[0] == "spread"}
             rows = run("sta", "top", os.path.join(work, f"top_{corner}.tsv"), corner=corner,
                        file=files[f"beaumaris_vtx_{corner}.lib"], top_v=top_verilog,
                        top_sdc=top_sdc)
-            compare(f"{corner} model in a top", slacks(rows),
-                    {port: value for port, value in expected.items() if port in ports
-                     or port.split("[")[0] in ports}, MODEL_TOLERANCE)
+            compare(f"{corner} model in a top", slacks(rows), expected, MODEL_TOLERANCE,
+                    wires, spreads)
+            allowance(corner, own, {port: value for port, value in expected.items()
+                                    if bits(ports)[port] == "input"},
+                      os.path.join(work, f"allowance_{corner}.tsv"))
 
     print(f"read-back took {time.time() - start:.0f} s")
     if failures:

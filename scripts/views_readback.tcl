@@ -1,10 +1,23 @@
 set step $::env(BVTX_STEP)
 set out [open $::env(BVTX_OUT) w]
 
+# Slacks come from the paths through each port. A port's slack property also reads a
+# number where no path exists (unused inputs, inputs held by case analysis), taken from
+# the port's arrival alone.
 proc slack_table {handle} {
   foreach port [get_ports *] {
-    set slacks "[get_property $port slack_max]\t[get_property $port slack_min]"
-    puts $handle "slack\t[get_full_name $port]\t$slacks"
+    set slacks {}
+    foreach side {max min} {
+      set worst INF
+      foreach path [find_timing_paths -through $port -path_delay $side] {
+        set slack [get_property $path slack]
+        if {$worst eq "INF" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend slacks $worst
+    }
+    puts $handle "slack\t[get_full_name $port]\t[join $slacks \t]"
   }
 }
 
@@ -58,18 +71,46 @@ set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 
-# stand-alone constraints on the routed block
-if {$step eq "constraints"} {
+proc read_block {} {
+  global cells sram_corner
   read_db $::env(BVTX_ODB)
   read_liberty $cells
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
   read_spef $::env(BVTX_SPEF)
   read_sdc $::env(BVTX_FILE)
+}
+
+# stand-alone constraints on the routed block
+if {$step eq "constraints"} {
+  read_block
   slack_table $out
+  close $out
+  exit
+}
+
+# the block under the constraints its model was written from
+if {$step eq "block"} {
+  read_block
+  slack_table $out
+
+  # wire delay from each output's driver to the port
+  foreach port [all_outputs] {
+    set wire 0.0
+    foreach edge {-rise_to -fall_to} {
+      foreach path [find_timing_paths $edge $port -path_delay max] {
+        set points [get_property $path points]
+        set arrival [get_property [lindex $points end] arrival]
+        set driven [get_property [lindex $points end-1] arrival]
+        set wire [expr {max($wire, $arrival - $driven)}]
+      }
+    }
+    puts $out "wire\t[get_full_name $port]\t$wire"
+  }
 
   # Port constraints for the chip level. Each port delay is moved from its reference pin
   # onto the block's clock pin by the pin's clock arrival, late for -max and early for
-  # -min, added to an input delay and taken from an output delay.
+  # -min, added to an input delay and taken from an output delay. The clock ports have
+  # no driving cell here, so the arrival counts from the clock pin.
   set handle [open $::env(BVTX_FILE)]
   set text [string map [list "\\\n" ""] [read $handle]]
   close $handle
@@ -83,8 +124,34 @@ if {$step eq "constraints"} {
         set arrival [expr {-$arrival}]
       }
       puts $top "$command [format %.6f [expr {$value + $arrival}]] $options $rest"
-    } elseif {[regexp {get_(cells|pins)|^set_timing_derate|^current_design} $line]} {
-      # the model carries the block's own exceptions and derates
+    } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+-from \[get_ports \{([^\}]+)\}\] (\S+)$} \
+                 $line match port value]} {
+      # The model's recovery arc already takes off the capture register's clock
+      # latency, which the bound ignores. The longest latency of the port's registers
+      # comes off the bound instead, so the chip never reads it optimistic.
+      # The paths are released by the next timing query, so their ends are taken first.
+      set ends {}
+      foreach path [find_timing_paths -from [get_ports $port] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+      }
+      set latencies {}
+      foreach end $ends {
+        set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $end] \
+                         -filter "is_clock==1"]
+        if {[llength $clock_pin] == 1} {
+          lappend latencies [get_property $clock_pin arrival_min_rise]
+        }
+      }
+      if {![llength $latencies]} {
+        utl::error FLW 972 "no register behind the bound on $port"
+      }
+      set longest [tcl::mathfunc::max {*}$latencies]
+      set spread [expr {$longest - [tcl::mathfunc::min {*}$latencies]}]
+      puts $out "spread\t$port\t$spread"
+      puts $top "set_max_delay -ignore_clock_latency [format %.6f [expr {$value - $longest}]] -from \[get_ports {$port}\]"
+    } elseif {[regexp {get_(cells|pins)|^set_timing_derate|^set_driving_cell|^current_design} $line]} {
+      # the model carries the block's own exceptions
       continue
     } else {
       puts $top $line
