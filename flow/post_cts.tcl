@@ -1,9 +1,10 @@
-# far registers on trunk nets
+# registers on trunk nets
 # The tree builder leaves a few registers on a trunk net beside the leaf buffers that it
-# drives, up to 450 um from the trunk buffer, and their clock slew passed 150 ps at the
+# drives. They miss the leaf stage and were the earliest of their branch by 0.13 ns, and
+# those up to 450 um from the trunk buffer broke the 150 ps clock slew limit at the
 # typical corner. Each such register gets a leaf buffer of its own beside it.
 set block [ord::get_db_block]
-set far_sinks {}
+set trunk_sinks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -15,19 +16,15 @@ foreach net [$block getNets] {
     }
   }
   if {!$trunk} continue
-  set box [[$driver getInst] getBBox]
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
     if {[$pin isOutputSignal] || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
     set sink [$inst getBBox]
-    set distance [ord::dbu_to_microns [expr {abs([$sink xMin] - [$box xMin]) + abs([$sink yMin] - [$box yMin])}]]
-    if {$distance > 150} {
-      lappend far_sinks [list $inst [$sink xMin] [$sink yMin]]
-    }
+    lappend trunk_sinks [list $inst [$sink xMin] [$sink yMin]]
   }
 }
 set count 0
-foreach sink $far_sinks {
+foreach sink $trunk_sinks {
   lassign $sink inst x y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_far_$count]
   $buffer setLocation $x $y

@@ -93,17 +93,22 @@ write_db $database
 
 # A buffer that the first round placed on the estimate of its new net's route can meet
 # a longer extracted wire and the antenna diodes on it (clear_addr's buffers drove 360 fF
-# against 300 in one run), so a second round repairs slew and capacitance again.
+# against 300 in one run), so a second round repairs slew and capacitance again where
+# the extracted wires break a limit.
 read_extracted $database
 report_worst_slack -max
 report_worst_slack -min
-snapshot
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-check_placement -verbose
-reroute 2
-write_db $database
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 942 "$electrical slew and capacitance violations after round 1"
+if {$electrical} {
+  snapshot
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  check_placement -verbose
+  reroute 2
+  write_db $database
+}
 
 # slack after the ECO, on the new routes
 read_extracted $database
