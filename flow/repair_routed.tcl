@@ -77,6 +77,64 @@ proc snapshot {} {
   }
 }
 
+# sram pins over their limits
+# repair_design places its buffers on the router's estimate of a net, which reads an SRAM
+# output's wire in the crowded channel shorter than extraction does, so layer 4's outputs
+# stayed at up to 80 fF against 64 after every round. Each SRAM pin that the extracted
+# wires leave over its capacitance or slew limit gets a buffer of its own, 12 um off the
+# macro's pin edge, that takes the rest of the net.
+proc buffer_sram_pins {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set macros([string map {\\ ""} [$inst getName]]) $inst
+    }
+  }
+  with_output_to_variable checks {report_check_types -max_slew -max_capacitance -violators}
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach line [split $checks "\n"] {
+    if {![regexp {^(\S+)/(A_\S+)\s.*\(VIOLATED\)} $line -> owner terminal]} continue
+    if {![info exists macros($owner)] || [info exists done($owner/$terminal)]} continue
+    set done($owner/$terminal) 1
+    set macro $macros($owner)
+    set pin [$macro findITerm $terminal]
+    set net [$pin getNet]
+    set edge [$macro getBBox]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set offset [expr {12 * [$block getDbUnitsPerMicron]}]
+    if {[$box yMin] - [$edge yMin] < [$edge yMax] - [$box yMax]} {
+      set y [expr {[$edge yMin] - $offset}]
+    } else {
+      set y [expr {[$edge yMax] + $offset}]
+    }
+    set buffer [odb::dbInst_create $block $master sram_buffer_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block sram_net_$count]
+    if {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load ne $pin} {
+          $load disconnect
+          $load connect $branch
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+    } else {
+      $pin disconnect
+      $pin connect $branch
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+    }
+    utl::info FLW 943 "$owner/$terminal buffered by sram_buffer_$count"
+    incr count
+  }
+  utl::info FLW 944 "$count SRAM pins buffered"
+  return $count
+}
+
 # Removing a buffer would join two routed nets, so repair only adds and resizes. The
 # SRAM outputs and enables are held to their own Liberty limits here as well.
 source $::env(BVTX_ROOT)/flow/routing_layers.tcl
@@ -103,7 +161,12 @@ utl::info FLW 942 "$electrical slew and capacitance violations after round 1"
 if {$electrical} {
   snapshot
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  # After the buffers' edits, repair_design rebuilds every net's parasitics from the
+  # global routes and stopped on one it could not follow (RSZ-0074), so it runs only for
+  # violations that the buffers leave.
+  if {[buffer_sram_pins] < $electrical} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   detailed_placement
   check_placement -verbose
   reroute 2
