@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/beaumaris_vtx.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage fourstate cases ci signoff views
+.PHONY: all bench mutants coverage fourstate cases ci signoff release views
 
 all: final
 
@@ -28,6 +28,10 @@ ci:
 
 signoff: final
 	JOBS=$(JOBS) bash scripts/signoff_all.sh
+
+# sign-off with the release bars, under which an open item fails
+release: final
+	RELEASE=1 JOBS=$(JOBS) bash scripts/signoff_all.sh
 
 # hand-off views of the routed block
 VIEWS := build/views

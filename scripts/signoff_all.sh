@@ -22,11 +22,11 @@ step() {
 }
 
 # sign-off, then the project's own checks of what it does not judge
-step "sign-off" signoff run $config -j "${JOBS:-8}" --record --out $out
+step "sign-off" signoff run $config -j "${JOBS:-8}" --record ${RELEASE:+--release} --out $out
 step "four-state simulation" python3 tests/fourstate/run_fourstate.py
 step "scan flush through every chain" python3 tests/scan/scan_flush.py $final
 step "current density at 1.25 times the workload's power" python3 scripts/current_density.py $out/ir --odb $final
-step "clock tree figures" python3 scripts/clock_report.py $final
+step "clock tree figures" python3 scripts/clock_report.py --db $final --spef ${final%.odb}.spef --mode func --threads 4
 step "floorplan and scan targets" python3 scripts/floorplan_check.py --odb $final
 
 echo
