@@ -58,20 +58,15 @@ slack at an input is therefore lower than the model's by up to 5% of the data de
 the clock latencies behind it. The read-back writes this allowance for every port and
 corner (``readback/allowance_slow.tsv`` and so on), and chip-level paths into the block's
 inputs must keep it as slack. With the chip's derates the outputs read pessimistic
-instead, by 5% of the reference pin's latency (69 to 156 ps at the slow corner on the
-database below).
+instead, by 5% of the reference pin's latency (69 to 156 ps at the slow corner, measured
+on the clock tree database of route-7 with placement estimates).
 
-The largest allowances on the clock-tree database of the current layout (``4_cts.odb``,
-parasitics estimated from placement) are listed below. The routed database's figures
-will differ.
-
-======  ==========================  ==========================
-corner  setup (ps)                  hold (ps)
-======  ==========================  ==========================
-slow    602 (``hit_eta[24]``)       350 (``scan_in[0]``)
-typ     389 (``hit_eta[24]``)       230 (``scan_in[6]``)
-fast    266 (``hit_eta[24]``)       164 (``scan_in[6]``)
-======  ==========================  ==========================
+The largest allowances at the slow corner on route-8's routed database are 513 ps of
+setup (``hit_phi[29]``) and 341 ps of hold (``hit_phi[6]``). The typical and fast models
+of route-8 were written but not compared, because the read-back stopped at the first
+mismatch (see Read-back). On route-7's clock tree database the largest were 602 and
+350 ps at the slow corner, 389 and 230 ps at the typical and 266 and 164 ps at the fast
+one.
 
 Port constraints at the chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,8 +84,8 @@ ignore the clock latency at both ends, but the model's recovery arc has the capt
 register's clock latency already taken off. At the chip level each bound must therefore
 be reduced by the longest clock latency of the registers behind the port. ``presetn``
 reaches reset synchronizers on both the ``pclk`` and the ``clk`` tree, so its reduced
-bound is pessimistic by the spread of their latencies (1.45 ns at the slow corner on the
-clock-tree database). The read-back writes the reduced bounds with the port constraints.
+bound is pessimistic by the spread of their latencies (1.45 ns at the slow corner on
+route-7's clock tree database). The read-back writes the reduced bounds with the port constraints.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,6 +134,15 @@ delay. The setup slack of a reduced reset bound may read lower than the block's 
 latency spread of its registers, never higher. The clock ports are not compared, since
 their slack in the block is that of the worst register path inside it.
 
+On route-8 the LEF, the three Liberty models and the functional slow stand-alone constraints
+matched (port slacks to 0.0 ps), and the slow model in a top failed on one port of 628:
+``apb_rdata[6]`` reads a hold slack of 0.7848 ns in the top against 0.7831 ns in the
+block, 1.6 ps apart where the limit is 1.4 ps. The other outputs of the ``pclk`` domain
+differ by up to 1.6 ps as well, within their limits. Interpolation in the model's output
+tables is a likely cause, not yet confirmed, and the 1 ps limit on an output arc has no
+derivation yet. ``make views`` therefore fails, and the typical and fast corners were not
+compared in that run.
+
 The Liberty check was seen to fail on a model with the setup arc of ``hit_valid[0]``
 removed (``tests/cases/views/missing_arc.py`` writes it from a fresh model), and the model
 check on a model with that arc made 2 ps longer (``tests/cases/views/shifted_arc.py``).
@@ -156,6 +160,53 @@ After ``rst_n`` is released the block clears its SRAMs and needs the APB setting
 more, which the APB slave sends by itself. Events are taken again from the first end of
 event that follows 16 quiet cycles after that (typically 530 cycles after the release),
 so the trigger should expect no decision for the events in flight at the reset.
+
+Clock latency and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock latencies below are late arrivals from the block's clock pins to the register
+clock pins, on the routed database of route-8 with each corner's extracted parasitics
+(``scripts/clock_groups.py``). The chip must balance its own clock to the block's mean
+port register latency, against which the port budgets of *Beaumaris-VTX specification*,
+section Timing budget, are counted.
+
+=====  =====  ======  =========  =========  =========  =========  ===========
+mode   clock  corner  registers  mean (ns)  min (ns)   max (ns)   skew (ns)
+=====  =====  ======  =========  =========  =========  =========  ===========
+func   clk    slow    5,088      2.937      2.594      3.270      0.676
+func   clk    typ     5,088      1.868      1.656      2.098      0.442
+func   clk    fast    5,088      1.280      1.133      1.461      0.328
+func   pclk   slow    283        1.623      1.595      1.638      0.043
+func   pclk   typ     283        1.032      1.009      1.046      0.037
+func   pclk   fast    283        0.687      0.677      0.699      0.022
+shift  clk    slow    5,371      2.934      2.594      3.270      0.676
+shift  clk    typ     5,371      1.866      1.656      2.098      0.442
+shift  clk    fast    5,371      1.279      1.133      1.461      0.328
+=====  =====  ======  =========  =========  =========  =========  ===========
+
+In ``shift`` the APB registers are clocked from ``clk`` through the test clock mux, so
+``clk`` reaches every register. The registers at the ports (227 on ``clk``, 153 on
+``pclk`` in ``func``) have a mean of 3.013, 1.910 and 1.311 ns on ``clk`` and 1.625,
+1.033 and 0.688 ns on ``pclk`` at the slow, typical and fast corners.
+
+Port timing
+~~~~~~~~~~~
+
+Worst port slacks of route-8 under the committed constraints, with each corner's
+extracted parasitics and propagated clocks (``make views``, the port tables it writes
+for the stand-alone constraints). Setup is given at the slow corner and hold at the fast
+one, where each is worst.
+
+==========================  ===================  ===================  ===================  ===================
+ports                       setup, func (ns)     hold, func (ns)      setup, shift (ns)    hold, shift (ns)
+==========================  ===================  ===================  ===================  ===================
+``hit_*``, ``seed_*``       2.294                0.070                20.595               0.069
+``dec_*``                   2.087                0.156                21.285               0.157
+``apb_*``, ``presetn``      7.008                0.144                17.603               0.117
+``scan_in``, ``scan_en``    2.348                0.115                15.877               0.114
+``scan_out``                2.075                0.104                21.273               0.106
+``rst_n``                   3.359                0.410                17.215               0.409
+==========================  ===================  ===================  ===================  ===================
 
 Settings
 --------

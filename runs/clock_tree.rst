@@ -50,10 +50,75 @@ by the repair) with 17,244 um2 of cell area, and 5,308 other buffers outside the
 tree. How many of route-3's 5,094 repair buffers were hold buffers was not counted: its
 database was not kept.
 
-Not done
---------
+Changes tried
+-------------
 
-The tree was not rebuilt. The likely fixes are a larger ``CTS_BUF_DISTANCE`` or a built
-trunk, to remove the repeater levels, and leaf buffers for the registers that the
-recentering unit's branch leaves on trunk nets. Neither has been tried, so no figure
-after a change exists.
+The tree of route-7 (commit 39bacdf) was traced at placement. Three causes add to the
+skew:
+
+* ``CTS_BUF_DISTANCE`` of 100 puts a ``sg13g2_buf_16`` about every 190 um of trunk. Each
+  costs about 0.12 ns where 200 um of clock wire costs about 0.01 ns, and the branches
+  differ in depth by one or two of them.
+* The lowest taps of the tree around layer 1's and layer 4's SRAMs stand on the macro
+  edges and drive leaf buffers up to 920 um away on one net (0.52 ns of slew). Layer 4's
+  map and ingest registers behind them are the latest of the tree.
+* Registers that the builder leaves on trunk nets skip the leaf stage and are the
+  earliest of their branch (by 0.13 ns in the recentering unit). The flow gave only those
+  over 150 um from their tap a leaf buffer.
+
+Each change was judged on the tree stage's database with placement estimates, by
+``scripts/clock_groups.py`` at the slow corner (skew over the registers) and by the
+flow's report in ``func`` (setup at the slow corner, hold at the fast one). The tries ran
+from hook copies and settings outside the repository, on route-7's placement.
+
+=========================  ======  =====  ======  =======  =========  ===========
+run                        skew    mean   setup   hold     hold       tree
+                           (ns)    (ns)   (ns)    (ns)     buffers    buffers
+=========================  ======  =====  ======  =======  =========  ===========
+route-7 tree               0.809   3.105  +0.239  +0.057   932        1,347
+distance 200, own leaves   0.631   2.818  +0.226  +0.051   865        1,215
+distance 200 by flags,     0.531   2.944  +0.118  +0.079   895        1,388
+taps moved, own leaves
+distance 200 by flags,     0.618   2.947  +0.113  +0.079   935        1,388
+own leaves
+own leaves only            0.679   3.106  +0.239  +0.057   901        1,347
+own leaves, repeaters      0.635   3.110  +0.171  +0.055   872        1,390
+on nets over 400 um
+=========================  ======  =====  ======  =======  =========  ===========
+
+A distance of 200 um left one net with 32 loads (``clknet_0_u_apb_regs/working_clk``),
+over the fanout limit of 8. The same distance given as ``CTS_ARGS`` flags kept the limit
+but cost 0.12 ns of setup, because the launch register of the worst path
+(``u_recenter/search_index``) moved later against its capture register. Repeaters on the
+long tap nets cost 0.07 ns of setup for the same reason, since that register's own leaf
+buffer then sat behind one. A leaf buffer for every register on a trunk net (42 in
+place of 21) took the skew from 0.809 to 0.679 ns and left setup, hold and clock slew as
+they were, so it is the only change taken into the flow (``flow/post_cts.tcl``, commit
+046bea3).
+
+Routed, before and after
+------------------------
+
+Route-7 (commit 39bacdf) has the tree as it was, and route-8 adds the leaf buffers
+(046bea3). Both were measured on their routed databases with parasitics extracted for
+the corner (``scripts/clock_groups.py DB --mode func --corner slow typ fast --extract
+FOLDER``), at the slow corner:
+
+=================================  ======  ========  ========  ========  ========
+group (clk, slow corner)           pins    skew,     skew,     mean,     mean,
+                                           route-7   route-8   route-7   route-8
+=================================  ======  ========  ========  ========  ========
+every register                     5,088   0.806     0.676     2.933     2.937
+port registers                     227     0.519     0.537     3.013     3.013
+SRAM clock pins                    10      0.748     0.741     2.214     2.214
+ungated registers                  2,232   0.463     0.335     3.055     3.058
+behind ``u_recenter_gate``         530     0.449     0.372     2.693     2.715
+behind ``u_decision_gate``         516     0.172     0.108     2.849     2.852
+=================================  ======  ========  ========  ========  ========
+
+The skew over every register fell by 0.13 ns and in the ungated branch by the same,
+while the mean latency stayed at 2.94 ns. The routed database holds 1,035 hold buffers
+(16,901 um2) against route-7's 1,169 (19,089 um2). The latest registers are still those
+of layer 4's map and ingest behind the long tap nets, and the SRAM clock pins spread by
+0.74 ns, since they hang on the tree at the nearest free buffer. Neither was changed.
+Sign-off's own clock check on route-8 (signoff-6) passed.

@@ -27,16 +27,38 @@ Commit 73dc4ca runs ``repair_design`` on the routed database against the SRAMs' 
 limits, which halved the outputs over and shortened the worst by 19 fF. The repair cannot
 buffer the first wire segment of an SRAM output net, so it cannot finish the job.
 
-=============================  ==========  ==========  ==========
-figure at the slow corner      signoff-1   signoff-2   signoff-3
-=============================  ==========  ==========  ==========
-SRAM outputs over 64 fF        3           14          7
-other pins over capacitance    1           0           0
-worst SRAM output (fF)         95.28       100.2       81.49
-SRAM inputs over slew          3           1           1
-worst SRAM input slew (ns)     0.6217      0.7218      0.7106
-=============================  ==========  ==========  ==========
+Signoff-5 (route-7) still found four of layer 4's outputs over the limit, at up to
+80.24 fF. Their read registers sit 220 to 280 um east of the pins, and the ECO's
+``repair_design`` sizes its buffers on the router's estimate of the net, which reads it
+shorter than extraction does. Commit ce73674 puts a ``sg13g2_buf_4`` 12 um off the
+macro's pin edge for every SRAM pin that the extracted wires leave over its capacitance
+or slew limit. In route-8 it buffered nine outputs and ``A_MEN`` of layer 4's second
+SRAM, and signoff-6 found every SRAM pin within its limits.
 
-Signoff-2's full pin lists were overwritten by signoff-3, so only its console lines are
-kept. The miss is open in ``signoff/pending``. The next fix is a placement group that
-keeps each layer's read registers in its channel.
+=============================  =========  =========  =========  =========  =========
+figure at the slow corner      signoff-1  signoff-2  signoff-3  signoff-5  signoff-6
+=============================  =========  =========  =========  =========  =========
+SRAM outputs over 64 fF        3          14         7          4          0
+other pins over capacitance    1          0          0          0          0
+worst SRAM output (fF)         95.28      100.2      81.49      80.24      62.5
+SRAM inputs over slew          3          1          1          0          0
+worst SRAM input slew (ns)     0.6217     0.7218     0.7106     0.552      0.550
+other pins over slew           0          0          0          0          26
+=============================  =========  =========  =========  =========  =========
+
+The worst loads of signoff-5 and signoff-6 for the SRAM rows come from the flow's report
+of the same databases (run record *Closure runs route-7 and route-8*), since sign-off
+lists only the pins over a limit. Signoff-2's full pin lists were overwritten by
+signoff-3, so only its console lines are kept.
+
+Route-8's ECO brought a new miss. The ``test_mode`` net to the clock gates' ``SCE`` pins
+reads up to 2.626 ns of slew against 2.507 ns in both modes:
+
+.. code-block:: text
+
+   signoff-6  fail slew/func/slow_1p08V_125C: 26 pins over; worst ANTENNA_43/A 2.626 ns
+              (at most 2.507), g_layer[4].u_cone_gate/u_cell/SCE 2.626 ns (at most 2.507)
+
+The antenna repair of the ECO's rounds in ``shift`` put 18 diodes on the net of
+``fanout15169``, and the ECO's ``repair_design``, which works there with wire-load
+estimates (EST-0027), did not buffer it. The miss is open in ``signoff/pending``.
