@@ -169,6 +169,73 @@ remove or replace some of them, so the log's sums are not used here.
      - 735,634
      - 244 (3,984 um2)
      - :doc:`signoff_3`
+   * - route-6
+     - 80752ea
+     - GDS
+     - +0.53 (flow, extracted)
+     - 0
+     - +0.04 (flow)
+     - 0
+     - router 0
+     - 1,541,108 design area
+     - not counted (database lost with its machine)
+     - none
+   * - signoff-4 (route-6)
+     - not recorded
+     - stopped in its last checks when the machine was replaced
+     - met
+     - 0
+     - met
+     - 0
+     - not reached
+     - not reached
+     - not counted
+     - none
+   * - route-7
+     - 39bacdf, from an empty build folder
+     - GDS
+     - +0.53 (flow, extracted)
+     - 0
+     - +0.04 (flow)
+     - 0
+     - router 0
+     - see signoff-5
+     - 1,169 (19,089 um2)
+     - :doc:`route_8`
+   * - signoff-5 (route-7)
+     - 28ad924
+     - sign-off
+     - +0.527
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 743,920
+     - 1,169 (19,089 um2)
+     - :doc:`route_8`
+   * - route-8
+     - ce73674 for routing and the final stage, on a tree built at 046bea3 and route-7's
+       placement
+     - GDS
+     - +0.25 (flow, extracted)
+     - 0
+     - +0.03 (flow)
+     - 0
+     - router 0
+     - see signoff-6
+     - 1,035 (16,901 um2)
+     - :doc:`route_8`
+   * - signoff-6 (route-8)
+     - 7a3982a
+     - sign-off
+     - +0.253
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0
+     - 742,710
+     - 1,035 (16,901 um2)
+     - :doc:`route_8`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
@@ -190,19 +257,22 @@ Each class of violation that a sign-off run or the flow has reported so far has 
 of its cause, fix and figures.
 
 ===========================  ======================  =====================================
-class                        record                  state at signoff-3
+class                        record                  state at signoff-6
 ===========================  ======================  =====================================
-setup                        :doc:`setup`            open, -0.019 ns on 2 endpoints
-hold                         :doc:`hold`             met, +0.051 ns
-electrical (SRAM pin loads)  :doc:`electrical`       open, 7 SRAM outputs and 1 enable
-clocks                       :doc:`clocks`           met, slew 113 ps
+setup                        :doc:`setup`            met, +0.253 ns
+hold                         :doc:`hold`             met, +0.029 ns
+electrical (SRAM pin loads)  :doc:`electrical`       met since route-8
+electrical (other slews)     :doc:`electrical`       open, ``test_mode`` net at 2.626 ns
+                                                     of 2.507
+clocks                       :doc:`clocks`           met
 scan latches and crossings   :doc:`structure`        met
-DRC                          no record yet           clean, density not checked
+DRC                          no record yet           0STATE, density not checked
 antenna                      no record yet           met, never failed at sign-off
 LVS                          no record yet           clean, never failed
 IR drop                      :doc:`power_peak`       met, never failed
 ===========================  ======================  =====================================
 
 Other records: :doc:`clock_tree` (latency, skew and hold buffers by group on route-5),
-:doc:`correlation` (the flow's timing against sign-off's on route-5) and
-:doc:`placement_guides` (a failed attempt to hold the cluster decision to a box).
+:doc:`correlation` (the flow's timing against sign-off's on route-5),
+:doc:`placement_guides` (attempts to place the cluster decision in a box of its own) and
+:doc:`route_8` (the closure runs route-7 and route-8).

@@ -1,8 +1,8 @@
 Setup
 =====
 
-The only setup misses at sign-off are on the path from the recentering unit's cluster
-results into the cluster decision's insertion sort. The sort compares the incoming
+The setup misses of the first three sign-off runs were on the path from the recentering
+unit's cluster results into the cluster decision's insertion sort. The sort compares the incoming
 multiplicity with all eight entries of its work list and shifts the list in one cycle, and
 the decision sits at the east end of the band, far from the recentering unit. Every other
 path met setup at every corner in both modes.
@@ -49,7 +49,28 @@ Signoff-1's report also lists a second group of misses from ``scan_in[4]`` to
 are absent from signoff-3's report. Signoff-2's path reports were overwritten by
 signoff-3.
 
-The miss is open in ``signoff/pending``, so sign-off reads ``OPEN`` on slack. The next
-fix is a placement group for the decision's work list and its input register. No
-sign-off run has been made on route-3's database, so its +0.118 ns was never read with
+Commit 6cad8e1 times each corner in the flow on the parasitics that sign-off uses for it
+and drops the blanket margin (run record *Timing correlation with sign-off*). Route-7,
+built from an empty build folder at 39bacdf, then met setup at sign-off with +0.527 ns
+(signoff-5), and route-8 with its tree and SRAM changes with the figure in the table
+below. No RTL change was needed, and the decision's placement was not changed
+(:doc:`placement_guides`).
+
+.. code-block:: text
+
+   signoff-5  pass setup/func/slow_1p08V_125C: 0.5267 ns (at least 0),
+              cluster_multiplicity_q[3]$_DFFE_PP_/Q to
+              u_cluster_decision/work_multiplicity[17]$_DFFE_PP_/D
+   signoff-6  pass setup/func/slow_1p08V_125C: 0.25262 ns (at least 0),
+              g_layer[2].u_map/search_select_q$_DFF_P_/Q to g_layer[2].u_cone/layer_n[10]$_DFFE_PN0P_/D
+
+====================  ==========  ==========  =============  ===========  ==============
+run                   commit      WNS (ns)    TNS (ns)       endpoints    extraction
+                                                             missing
+====================  ==========  ==========  =============  ===========  ==============
+signoff-5 (route-7)   28ad924     +0.527      0              0            slow, max RC
+signoff-6 (route-8)   7a3982a     +0.253          0              0            slow, max RC
+====================  ==========  ==========  =============  ===========  ==============
+
+No sign-off run has been made on route-3's database, so its +0.118 ns was never read with
 maximum RC.
