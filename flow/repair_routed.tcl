@@ -135,11 +135,63 @@ proc buffer_sram_pins {} {
   return $count
 }
 
+# Drivers of slew misses
+# repair_design sizes on the router's estimate (EST-0027 on a routed database), which
+# reads a long net with antenna diodes lighter than extraction does: in route-8 the
+# test_mode branch to the clock gates' SCE pins, a sg13g2_buf_1 over about 700 um with
+# 18 diodes, stayed at 2.63 ns against 2.51 after every round. Here each buffer or
+# inverter that drives a pin over its slew limit on the extracted wires is sized up one
+# step at a time, on the same parasitics, until that net has no pin over its limit or the
+# largest size is reached. Returns the number of slew misses that it cleared.
+proc size_slew_drivers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach inst [$block getInsts] {
+    set insts([string map {\\ ""} [$inst getName]]) $inst
+  }
+  set start [sta::max_slew_violation_count]
+  set drivers [slew_drivers insts]
+  set steps {1 2 2 4 4 8 8 16}
+  dict for {name inst} $drivers {
+    while {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] \
+        && [dict exists $steps $size]} {
+      set master [$db findMaster sg13g2_${kind}_[dict get $steps $size]]
+      $inst swapMaster $master
+      utl::info FLW 945 "$name sized to [$master getName] for slew"
+      if {![dict exists [slew_drivers insts] $name]} break
+    }
+  }
+  set cleared [expr {$start - [sta::max_slew_violation_count]}]
+  utl::info FLW 946 "[dict size $drivers] slew drivers sized, $cleared of $start slew misses cleared"
+  return $cleared
+}
+
+# buffers and inverters that drive a pin over its slew limit, by name
+proc slew_drivers {names} {
+  upvar $names insts
+  with_output_to_variable checks {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $checks "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> owner terminal]} continue
+    if {![info exists insts($owner)]} continue
+    set pin [$insts($owner) findITerm $terminal]
+    if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} continue
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  return $drivers
+}
+
 # Removing a buffer would join two routed nets, so repair only adds and resizes. The
 # SRAM outputs and enables are held to their own Liberty limits here as well.
 source $::env(BVTX_ROOT)/flow/routing_layers.tcl
 snapshot
 global_route -start_incremental
+size_slew_drivers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
   -hold_margin $::env(BVTX_ROUTED_HOLD_MARGIN) -skip_buffer_removal -repair_tns 100 \
@@ -164,7 +216,8 @@ if {$electrical} {
   # After the buffers' edits, repair_design rebuilds every net's parasitics from the
   # global routes and stopped on one it could not follow (RSZ-0074), so it runs only for
   # violations that the buffers leave.
-  if {[buffer_sram_pins] < $electrical} {
+  set sized [size_slew_drivers]
+  if {$sized + [buffer_sram_pins] < $electrical} {
     repair_design -slew_margin 10 -cap_margin 10
   }
   detailed_placement
