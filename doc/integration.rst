@@ -112,8 +112,8 @@ without a path.
 Read-back
 ~~~~~~~~~
 
-``scripts/views_readback.py`` reads the views in fresh sessions and fails on the first
-view that does not match:
+``scripts/views_readback.py`` reads the views in fresh sessions, checks every view and
+corner, and fails if any of them does not match:
 
 * the LEF in OpenROAD with the kit's technology LEF: a ``BLOCK`` macro, a pin with
   shapes for every port of the netlist, ``VDD`` as power and ``VSS`` as ground, and an
@@ -128,20 +128,36 @@ view that does not match:
   chip-level port constraints: the port slacks of the block timed under the constraints
   the model was written from (input transitions in place of driving cells, no derates)
 
-The model's arcs are written to 0.01 ps, so the model check allows 1 ps. An output's
-arc stands for its driver and the wire to the port, and may also differ by that wire's
-delay. The setup slack of a reduced reset bound may read lower than the block's by the
+The model's arcs are written to 0.01 ps, so the model check allows 1 ps. Two things that
+a model cannot hold add to that at each output, and the read-back takes both from the
+block's own timing, port by port:
+
+* An output's table gives the driver's delay at the net's whole capacitance with the wire
+  folded in, where the block's delay calculation reads the driver at the wire's
+  effective capacitance and adds the wire's own delay. The two differ by a share of the
+  wire delay from the driver to the port, which is the allowance.
+* The model holds one clock to output delay for each edge, the late one, and a hold
+  check at the top reads it too. The block's early arrival at the port is earlier by the
+  spread between its early and late clock latencies and paths, so the model's hold slack
+  at an output may be larger than the block's by that much, which is the second
+  allowance. On route-8 it was at most 1.7 ps at the slow corner (``apb_rdata[1]``), and
+  0.8 ps at the typical one. A chip-level hold check on the model therefore reads up to
+  that much optimistic at the block's outputs and should keep it as margin.
+
+The setup slack of a reduced reset bound may read lower than the block's by the
 latency spread of its registers, never higher. The clock ports are not compared, since
 their slack in the block is that of the worst register path inside it.
 
-On route-8 the LEF, the three Liberty models and the functional slow stand-alone constraints
-matched (port slacks to 0.0 ps), and the slow model in a top failed on one port of 628:
-``apb_rdata[6]`` reads a hold slack of 0.7848 ns in the top against 0.7831 ns in the
-block, 1.6 ps apart where the limit is 1.4 ps. The other outputs of the ``pclk`` domain
-differ by up to 1.6 ps as well, within their limits. Interpolation in the model's output
-tables is a likely cause, not yet confirmed, and the 1 ps limit on an output arc has no
-derivation yet. ``make views`` therefore fails, and the typical and fast corners were not
-compared in that run.
+The first read-back of route-8 allowed only the wire delay at the outputs and failed on
+``apb_rdata[6]``, whose hold slack read 0.7848 ns in the top against 0.7831 ns in the
+block, 1.6 ps apart where that limit was 1.4 ps. The cause was the second item above: the
+block's late arrival at that port is 2.2630 ns and its early one 2.2614 ns, because the
+``pclk`` tree's early latency to the register is 1.6 ps shorter than its late one, and the
+model's arc (2.2630 ns at the port's load) is the late arrival. With the early arrival
+allowed for, the read-back of route-8's views passed at every corner: port slacks of the
+stand-alone constraints to 0.0 ps in both modes, and the models in a top to 4.2 ps
+(slow), 4.1 ps (typical) and 3.8 ps (fast), the largest at the ``dec_data`` outputs,
+whose wires to the port take up to 155 ps at the slow corner.
 
 The Liberty check was seen to fail on a model with the setup arc of ``hit_valid[0]``
 removed (``tests/cases/views/missing_arc.py`` writes it from a fresh model), and the model

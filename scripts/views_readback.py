@@ -15,8 +15,14 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 # The stand-alone constraints must give the committed constraints' port slacks to the
 # digits they are written with. The model is compared with the block timed as the model
-# was written, and its arcs are written to 0.01 ps. An output's table stands for its
-# driver and the wire to the port, so it may also differ by that wire's delay.
+# was written, and its arcs are written to 0.01 ps. An output of the model may further
+# differ from the block by what a model cannot hold, for each port: its table gives the
+# driver's delay at the net's whole capacitance with the wire folded in, where the
+# block's delay calculation reads the driver at the wire's effective capacitance and adds
+# the wire's own delay, so the two differ by a share of that wire delay; and it holds one
+# clock-to-output delay for each edge, the late one, which a hold check at the top also
+# reads, so its hold slack may be larger by the block's late less its early arrival at
+# the port, which the block's own timing gives.
 SDC_TOLERANCE = 0.0005
 MODEL_TOLERANCE = 0.001
 
@@ -85,23 +91,25 @@ def reference_slacks(views, mode, corner):
         return slacks(["slack"] + line.rstrip("\n").split("\t") for line in handle if line.strip())
 
 
-def compare(label, got, expected, tolerance, wires=None, spreads=None):
-    """Port slacks against the expected ones. An output may further differ by its wire
-    delay, and a bounded reset's setup may read pessimistic by its latency spread."""
+def compare(label, got, expected, tolerance, allowances=None, spreads=None):
+    """Port slacks against the expected ones. A port may further differ by its measured
+    allowance (setup, hold), and a bounded reset's setup may read pessimistic by its
+    latency spread."""
     worst = 0.0
     checked = 0
     for port, reference in sorted(expected.items()):
         if port not in got:
             fail(f"{label}: no slack for {port}")
             continue
-        for kind, want, have in zip(("setup", "hold"), reference, got[port]):
+        extra = (allowances or {}).get(port, (0.0, 0.0))
+        for kind, want, have, allowed in zip(("setup", "hold"), reference, got[port], extra):
             if want is None and have is None:
                 continue
             if want is None or have is None:
                 fail(f"{label}: {port} {kind} constrained on one side only ({want}, {have})")
                 continue
             checked += 1
-            limit = tolerance + (wires or {}).get(port, 0.0)
+            limit = tolerance + allowed
             difference = have - want
             if kind == "setup" and port in (spreads or {}):
                 difference = max(0.0, difference, -difference - spreads[port])
@@ -110,7 +118,7 @@ def compare(label, got, expected, tolerance, wires=None, spreads=None):
                 fail(f"{label}: {port} {kind} slack {have:.4f} against {want:.4f}, "
                      f"limit {limit * 1000:.1f} ps")
     print(f"{label}: {checked} port slacks, largest difference {worst * 1000:.1f} ps "
-          f"(limit {tolerance * 1000:.1f} ps{' and the wire delay' if wires else ''})")
+          f"(limit {tolerance * 1000:.1f} ps{' and the measured allowance' if allowances else ''})")
 
 
 def allowance(corner, own, model, path):
@@ -281,12 +289,26 @@ def main():
             expected = {port: value for port, value in slacks(rows).items()
                         if port in data_ports}
             wires = {row[1]: float(row[2]) for row in rows if row[0] == "wire"}
+            early = {row[1]: float(row[2]) for row in rows if row[0] == "early"}
             spreads = {row[1]: float(row[2]) for row in rows if row[0] == "spread"}
+
+            # what a model cannot hold, for each output
+            allowances = {}
+            worst = {"wire": (0.0, ""), "early": (0.0, "")}
+            for port in early:
+                allowances[port] = (wires.get(port, 0.0), wires.get(port, 0.0) + early[port])
+                for kind, value in (("wire", wires.get(port, 0.0)), ("early", early[port])):
+                    if value > worst[kind][0]:
+                        worst[kind] = (value, port)
+            print(f"{corner} outputs: wire delay to the port up to "
+                  f"{worst['wire'][0] * 1000:.1f} ps ({worst['wire'][1]}), the early arrival "
+                  f"comes up to {worst['early'][0] * 1000:.1f} ps before the late one "
+                  f"({worst['early'][1]})")
             rows = run("sta", "top", os.path.join(work, f"top_{corner}.tsv"), corner=corner,
                        file=files[f"beaumaris_vtx_{corner}.lib"], top_v=top_verilog,
                        top_sdc=top_sdc)
             compare(f"{corner} model in a top", slacks(rows), expected, MODEL_TOLERANCE,
-                    wires, spreads)
+                    allowances, spreads)
             allowance(corner, own, {port: value for port, value in expected.items()
                                     if bits(ports)[port] == "input"},
                       os.path.join(work, f"allowance_{corner}.tsv"))

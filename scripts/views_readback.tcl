@@ -107,6 +107,24 @@ if {$step eq "block"} {
     puts $out "wire\t[get_full_name $port]\t$wire"
   }
 
+  # A model holds one clock-to-output delay for each edge, the late one, which a hold
+  # check at the top also reads. How much earlier the block's early arrival comes:
+  foreach port [all_outputs] {
+    set spread 0.0
+    foreach edge {-rise_to -fall_to} {
+      set arrivals {}
+      foreach side {max min} {
+        foreach path [find_timing_paths $edge $port -path_delay $side] {
+          lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+        }
+      }
+      if {[llength $arrivals] == 2} {
+        set spread [expr {max($spread, [lindex $arrivals 0] - [lindex $arrivals 1])}]
+      }
+    }
+    puts $out "early\t[get_full_name $port]\t$spread"
+  }
+
   # Port constraints for the chip level. Each port delay is moved from its reference pin
   # onto the block's clock pin by the pin's clock arrival, late for -max and early for
   # -min, added to an input delay and taken from an output delay. The clock ports have
