@@ -42,7 +42,9 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each timing model is written in an OpenROAD session of its own with only its corner
-loaded, its SPEF, and the clock tree propagated. The arcs begin at the block's pins.
+loaded, its SPEF, and the clock tree propagated. With several corners loaded in one
+session, ``write_timing_model`` gives the fast model the slow corner's clock to output
+delays, which would hide hold misses at the chip level. The arcs begin at the block's pins.
 Every input, the clock ports included, takes the transition that the specification's
 driving cell (``sg13g2_buf_4``) gives at the port, but not the cell's delay, because
 ``write_timing_model`` counts a driving cell's delay into every arc and the chip's own
@@ -61,12 +63,9 @@ inputs must keep it as slack. With the chip's derates the outputs read pessimist
 instead, by 5% of the reference pin's latency (69 to 156 ps at the slow corner, measured
 on the clock tree database of route-7 with placement estimates).
 
-The largest allowances at the slow corner on route-8's routed database are 513 ps of
-setup (``hit_phi[29]``) and 341 ps of hold (``hit_phi[6]``). The typical and fast models
-of route-8 were written but not compared, because the read-back stopped at the first
-mismatch (see Read-back). On route-7's clock tree database the largest were 602 and
-350 ps at the slow corner, 389 and 230 ps at the typical and 266 and 164 ps at the fast
-one.
+The largest allowances on route-9's routed database (``make views``, run views-9) are
+513 ps of setup (``hit_phi[29]``) and 341 ps of hold (``hit_phi[6]``) at the slow
+corner, 313 and 214 ps at the typical one and 202 and 145 ps at the fast one.
 
 Port constraints at the chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,8 +139,8 @@ block's own timing, port by port:
   check at the top reads it too. The block's early arrival at the port is earlier by the
   spread between its early and late clock latencies and paths, so the model's hold slack
   at an output may be larger than the block's by that much, which is the second
-  allowance. On route-8 it was at most 1.7 ps at the slow corner (``apb_rdata[1]``), and
-  0.8 ps at the typical one. A chip-level hold check on the model therefore reads up to
+  allowance. On route-9 it was at most 1.7 ps at the slow corner (``apb_rdata[1]``), and
+  0.4 ps at the fast one. A chip-level hold check on the model therefore reads up to
   that much optimistic at the block's outputs and should keep it as margin.
 
 The setup slack of a reduced reset bound may read lower than the block's by the
@@ -154,10 +153,13 @@ block, 1.6 ps apart where that limit was 1.4 ps. The cause was the second item a
 block's late arrival at that port is 2.2630 ns and its early one 2.2614 ns, because the
 ``pclk`` tree's early latency to the register is 1.6 ps shorter than its late one, and the
 model's arc (2.2630 ns at the port's load) is the late arrival. With the early arrival
-allowed for, the read-back of route-8's views passed at every corner: port slacks of the
-stand-alone constraints to 0.0 ps in both modes, and the models in a top to 4.2 ps
-(slow), 4.1 ps (typical) and 3.8 ps (fast), the largest at the ``dec_data`` outputs,
-whose wires to the port take up to 155 ps at the slow corner.
+allowed for, the read-back passed at every corner, on route-8's views and again on
+route-9's (``make views``, run views-9): port slacks of the stand-alone constraints to
+0.0 ps in both modes at every corner, and the models in a top to 4.2 ps (slow), 4.1 ps
+(typical) and 3.8 ps (fast), the largest at the ``dec_data`` outputs, whose wires to the
+port take up to 155 ps at the slow corner. The early arrival came up to 1.7, 0.8 and
+0.4 ps before the late one at the slow, typical and fast corners. The same read-back
+with the fast model read as the slow one failed 599 port slacks.
 
 The Liberty check was seen to fail on a model with the setup arc of ``hit_valid[0]``
 removed (``tests/cases/views/missing_arc.py`` writes it from a fresh model), and the model
@@ -181,8 +183,9 @@ Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The clock latencies below are late arrivals from the block's clock pins to the register
-clock pins, on the routed database of route-8 with each corner's extracted parasitics
-(``scripts/clock_groups.py``). The chip must balance its own clock to the block's mean
+clock pins, on the routed database of route-9 with each corner's extracted parasitics
+(``scripts/clock_groups.py``; route-9's clock tree is route-8's, and every figure below
+came out the same on both). The chip must balance its own clock to the block's mean
 port register latency, against which the port budgets of *Beaumaris-VTX specification*,
 section Timing budget, are counted.
 
@@ -208,7 +211,7 @@ In ``shift`` the APB registers are clocked from ``clk`` through the test clock m
 Port timing
 ~~~~~~~~~~~
 
-Worst port slacks of route-8 under the committed constraints, with each corner's
+Worst port slacks of route-9 under the committed constraints, with each corner's
 extracted parasitics and propagated clocks (``make views``, the port tables it writes
 for the stand-alone constraints). Setup is given at the slow corner and hold at the fast
 one, where each is worst.
@@ -217,10 +220,10 @@ one, where each is worst.
 ports                       setup, func (ns)     hold, func (ns)      setup, shift (ns)    hold, shift (ns)
 ==========================  ===================  ===================  ===================  ===================
 ``hit_*``, ``seed_*``       2.294                0.070                20.595               0.069
-``dec_*``                   2.087                0.156                21.285               0.157
+``dec_*``                   2.087                0.156                21.286               0.157
 ``apb_*``, ``presetn``      7.008                0.144                17.603               0.117
-``scan_in``, ``scan_en``    2.348                0.115                15.877               0.114
-``scan_out``                2.075                0.104                21.273               0.106
+``scan_in``, ``scan_en``    2.348                0.115                15.869               0.114
+``scan_out``                2.075                0.104                21.274               0.105
 ``rst_n``                   3.359                0.410                17.215               0.409
 ==========================  ===================  ===================  ===================  ===================
 

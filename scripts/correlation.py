@@ -26,8 +26,9 @@ READ = {"slack", "worst", "reference", "end"}
 KNOWN = {"call", "cell", "cell_arc", "clock", "diode", "loaded", "macro_pin", "nearest", "port",
          "register", "sdc", "sink", "width", "warning"}
 
-# The flow's repair_routed.tcl up to its first timing report, with the read order and the
-# corners open so that a gap can be split by cause.
+# The flow's repair_routed.tcl up to its first timing report: the corner parasitics and
+# then the SDC, as the routed repair reads them. The read order stays open so that an
+# earlier order can be timed too, and the corners so that a gap can be split by cause.
 SESSION_TCL = r"""
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -80,8 +81,7 @@ close $out
 
 # session: corners loaded, read order, checks timed
 SESSIONS = {
-    "flow": (None, "sdc_first", CHECKS),
-    "parasitics_first": (None, "parasitics_first", CHECKS),
+    "flow": (None, "parasitics_first", CHECKS),
     "slow_alone": ("slow", "parasitics_first", [CHECKS[0]]),
     "fast_alone": ("fast", "parasitics_first", [CHECKS[1]]),
 }
@@ -381,7 +381,7 @@ def correlate(arguments):
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         jobs = {(mode, name): pool.submit(run_session, work, name, mode, sdcs[mode], spef_stem, database,
                                           signoff_pins[mode])
-                for mode in modes for name in ("flow", "parasitics_first")}
+                for mode in modes for name in ("flow",)}
         for key, job in jobs.items():
             sessions[key] = job.result()
         jobs = {}
@@ -398,11 +398,9 @@ def correlate(arguments):
     for mode in modes:
         for check, corner, side in CHECKS:
             flow = sessions[mode, "flow"]["slacks"][corner, side]
-            first = sessions[mode, "parasitics_first"]["slacks"][corner, side]
             alone = sessions[mode, f"{corner}_alone"]["slacks"][corner, side]
             theirs = signoff[mode, check]["slacks"]
-            for label, found in (("sign-off", theirs), ("a session with the parasitics first", first),
-                                 (f"the session of the {corner} corner alone", alone)):
+            for label, found in (("sign-off", theirs), (f"the session of the {corner} corner alone", alone)):
                 if set(flow) - set(found):
                     names = sorted(set(flow) - set(found))
                     errors.append(f"{mode} {check}: {len(names)} endpoints of the flow missing from {label}'s "
@@ -413,8 +411,8 @@ def correlate(arguments):
                                   f"timing, such as {names[0]}")
             if errors:
                 continue
-            steps = {name: (flow[name] - theirs[name], flow[name] - first[name], first[name] - alone[name],
-                            alone[name] - theirs[name]) for name in flow}
+            steps = {name: (flow[name] - theirs[name], flow[name] - alone[name], alone[name] - theirs[name])
+                     for name in flow}
             ours = sorted(flow, key=lambda name: (flow[name], name))[:arguments.count]
             worst_theirs = sorted(theirs, key=lambda name: (theirs[name], name))[:arguments.count]
             widest = max(steps, key=lambda name: (abs(steps[name][0]), name))
@@ -426,10 +424,10 @@ def correlate(arguments):
                 "widest": (widest, *steps[widest]), "endpoints": len(steps),
                 "over": [name for name, step in steps.items() if abs(step[0]) * 1000 > arguments.tolerance_ps],
                 "ports": sessions[mode, "flow"]["ports"],
-                "largest": [max(abs(step[index]) for step in steps.values()) for index in range(4)],
+                "largest": [max(abs(step[index]) for step in steps.values()) for index in range(3)],
                 "extremes": (min(step[0] for step in steps.values()), max(step[0] for step in steps.values())),
                 "references": [sessions[mode, name]["references"] for name in
-                               ("flow", "parasitics_first", f"{corner}_alone")]
+                               ("flow", f"{corner}_alone")]
                 + [{clock: [pin] for clock, (pin, _) in signoff[mode, check]["references"].items()}],
                 "arrivals": sessions[mode, f"{corner}_alone"]["arrivals"],
                 "generated": sorted(clock for clock, generated in sessions[mode, "flow"]["clocks"].items()
@@ -451,9 +449,9 @@ def correlate(arguments):
 
 def causes(result, tolerance):
     """Sentences on what splits the flow from sign-off, for one mode and check."""
-    gap, order, corners, rest = (value * 1000 for value in result["largest"])
+    gap, corners, rest = (value * 1000 for value in result["largest"])
     corner = result["corner"]
-    flow_pins, first_pins, alone_pins, signoff_pins = result["references"]
+    flow_pins, alone_pins, signoff_pins = result["references"]
     if gap <= tolerance:
         return [f"Every one of the {result['endpoints']} endpoints agrees with sign-off within {tolerance:g} ps."]
     at_ports = sum(result["ports"][corner, name] for name in result["over"])
@@ -461,22 +459,11 @@ def causes(result, tolerance):
                  f"than {tolerance:g} ps, by up to {gap:.1f} ps, and "
                  + ("every one of them" if at_ports == len(result["over"]) else f"{at_ports} of them")
                  + " lies on a path that starts or ends at a port."]
-    moved = sorted(clock for clock in signoff_pins if flow_pins.get(clock) != first_pins.get(clock))
-    if order > tolerance:
-        sentence = f"Reading the SDC ahead of the parasitics accounts for up to {order:.1f} ps."
-        if moved:
-            sentence += (" The port budgets count from the register nearest the mean clock arrival, "
-                         "and the flow's session picks that register before the tree's extracted "
-                         "wires are read, so it takes another reference pin.")
-        else:
-            sentence += " The reference pins are the same either way, so the cause is not found here."
-        sentences.append(sentence)
-    else:
-        sentences.append(f"The read order moves no endpoint by more than {order:.1f} ps.")
     sentences.append(f"Loading both corners in one session moves no endpoint by more than {corners:.1f} ps."
                      if corners <= tolerance else
                      f"Loading both corners in one session accounts for up to {corners:.1f} ps, since the "
-                     "reference register is then the one nearest the mean at both corners together.")
+                     "port budgets count from the register nearest the mean clock arrival, and with both "
+                     "corners loaded that register is picked at both corners together.")
     if rest > tolerance:
         sentences.append(f"A session of the {corner} corner alone with the parasitics read first still "
                          f"differs from sign-off by up to {rest:.1f} ps, which neither step explains.")
@@ -495,10 +482,6 @@ def causes(result, tolerance):
                       f"{times[1]:.3f} ns (mean of early and late arrival)")
         sentences.append(f"For ``{clock}`` the flow takes ``{', '.join(ours)}`` as the reference pin and "
                          f"sign-off ``{', '.join(theirs)}``{detail}.")
-        middle = first_pins.get(clock, [])
-        if middle and middle != theirs:
-            sentences.append(f"With the parasitics read first and both corners loaded, the pin is "
-                             f"``{', '.join(middle)}``.")
         alone = alone_pins.get(clock, [])
         if alone and alone != theirs:
             sentences.append(f"The {corner} corner alone picks ``{', '.join(alone)}``, not sign-off's pin.")
@@ -533,18 +516,18 @@ def report(arguments, digest, corners, parasitics, modes, results):
                   "``scripts/correlation.py`` and is not edited by hand."),
         "",
         paragraph("The flow's session loads the corners " + " and ".join(f"``{corner}``" for corner in corners)
-                  + " together, reads the mode's SDC after ``set ::clock_tree_built 1`` and ahead of the "
-                  "corner SPEF files that ``flow/extract.tcl`` writes, and times with propagated clocks. "
+                  + " together, reads the corner SPEF files that ``flow/extract.tcl`` writes and then the "
+                  "mode's SDC after ``set ::clock_tree_built 1``, as ``flow/repair_routed.tcl`` does, and "
+                  "times with propagated clocks. "
                   "Sign-off's slacks are its own, read from ``sta.tsv`` of each mode and corner in its "
                   "timing folder, which lists every endpoint. A gap is the flow's slack less sign-off's, "
                   "so a positive gap means that the flow is the more optimistic."),
         "",
-        paragraph("To find the cause of a gap, the database is timed three more ways: with both corners "
-                  "loaded and the parasitics read ahead of the SDC, and with each corner in a session of "
-                  "its own, parasitics first, as sign-off times. The columns *order*, *corners* and "
-                  "*rest* (ps) are the steps from the flow's session to the first, from there to the "
-                  "second, and from there to sign-off. These sessions only explain gaps, and none of "
-                  "their slacks stands in for sign-off's."),
+        paragraph("To find the cause of a gap, the database is timed once more with each corner in a "
+                  "session of its own, parasitics first, as sign-off times. The columns *corners* and "
+                  "*rest* (ps) are the steps from the flow's session to that session, and from there to "
+                  "sign-off. That session only explains gaps, and none of its slacks stands in for "
+                  "sign-off's."),
         "",
         "Inputs",
         "------",
@@ -584,7 +567,7 @@ def report(arguments, digest, corners, parasitics, modes, results):
                             "check, by size, is:"), ""]
     rows = [[mode, check, f"``{result['widest'][0]}``", *(ps(step) for step in result["widest"][1:])]
             for (mode, check), result in results.items()]
-    lines += table(["mode", "check", "endpoint", "gap (ps)", "order", "corners", "rest"], rows)
+    lines += table(["mode", "check", "endpoint", "gap (ps)", "corners", "rest"], rows)
 
     for mode in modes:
         for check, corner, side in CHECKS:
@@ -592,9 +575,9 @@ def report(arguments, digest, corners, parasitics, modes, results):
             title = f"{mode}, {check} at the {corner} corner"
             lines += ["", title, "-" * len(title), "", paragraph(" ".join(causes(result, tolerance))), ""]
             rows = [[f"``{name}``", result["roles"].get((corner, name), ""), f"{flow:.4f}", f"{theirs:.4f}",
-                     ps(flow - theirs), ps(order), ps(corners_step), ps(rest)]
-                    for name, flow, theirs, order, corners_step, rest in result["rows"]]
-            lines += table(["endpoint", "check", "flow (ns)", "sign-off (ns)", "gap (ps)", "order",
+                     ps(flow - theirs), ps(corners_step), ps(rest)]
+                    for name, flow, theirs, corners_step, rest in result["rows"]]
+            lines += table(["endpoint", "check", "flow (ns)", "sign-off (ns)", "gap (ps)",
                             "corners", "rest"], rows)
     return "\n".join(lines) + "\n"
 
