@@ -243,9 +243,9 @@ pins span y = 1,159.34 to 1,169.34 um and the VSS pins y = 1,147.34 to 1,157.34 
 the north die edge at 1,175.58 um. The pins of both nets are centred at the same x.
 
 The currents below are static currents at the peak workload (typical corner, 1.20 V,
-66.1 mW), from run ``peak-window`` on the routed database of ``route-5`` (RTL of commit
-0d907cd). They rest on the SRAM Liberty's power, which is an estimate (run record
-*Power at the peak workload*, section SRAM power).
+66.00 mW), from sign-off run ``signoff-7`` on the routed database of ``route-9``, the
+signed-off database. They rest on the SRAM Liberty's power, which is an estimate (run
+record *Power at the peak workload*, section SRAM power).
 
 ===  ========  ===========  ===========  ===========  ===========
 pin  x (um)    VDD (mA)     VDD x1.25    VSS (mA)     VSS x1.25
@@ -253,18 +253,18 @@ pin  x (um)    VDD (mA)     VDD x1.25    VSS (mA)     VSS x1.25
 1    228.67    11.5         14.4         11.5         14.4
 2    686.01    11.5         14.4         11.3         14.1
 3    1143.36   10.8         13.5         12.0         15.0
-4    1600.70   11.4         14.3         10.1         12.6
-5    2058.04   9.9          12.3         10.2         12.7
-all            55.1         68.9         55.1         68.8
+4    1600.70   11.4         14.3         10.0         12.5
+5    2058.04   9.8          12.3         10.1         12.7
+all            55.0         68.8         55.0         68.8
 ===  ========  ===========  ===========  ===========  ===========
 
 The specification limits the static drop to 2% per rail at 1.25 times the peak
 workload's power, and the chip's trunk adds its own drop to the block's. The block's
-grid takes 0.46% (5.5 mV) of VDD and 0.38% (4.6 mV) of VSS at that power, with the five
-pins of each net held at one voltage. The chip's trunk therefore may drop at most 1.54% (18.5 mV) on VDD and
-1.62% (19.4 mV) on VSS up to the pins at 68.9 mA per net. A trunk that holds the five
-pins of a net at different voltages shifts current between them, and that case was not
-analysed.
+grid takes 0.449% (5.38 mV) of VDD and 0.391% (4.69 mV) of VSS at that power, with the
+five pins of each net held at one voltage. The chip's trunk therefore may drop at most
+1.55% (18.6 mV) on VDD and 1.61% (19.3 mV) on VSS up to the pins at 68.8 mA per net. A
+trunk that holds the five pins of a net at different voltages shifts current between
+them, and that case was not analysed.
 
 Pins and keep-outs
 ------------------
@@ -287,7 +287,7 @@ ports                                       side   span along the edge (um)
 ``VDD``, ``VSS``                            north  five pins each, see Power
 ==========================================  =====  ==================================
 
-The spans are those of the placed database of run route-7. The pin placer may move a
+The spans are those of the placed database of run route-7, whose placement route-8 and route-9 share (route-9's placed database is byte for byte route-8's). The pin placer may move a
 pin along its span in a later run, but never to another side, because the floorplan
 check fails a pin on the wrong side. The chip needs no keep-out beyond the block's
 outline, since the core ring and the SRAMs lie at least 30.24 um inside the die edge and

@@ -1,14 +1,14 @@
 Beaumaris-VTX release 1.0
 =========================
 
-Release 1.0 is the routed Beaumaris-VTX block of run route-8. Its flow files are those of
-commit ce73674 (the clock tree stage ran at 046bea3, whose tree inputs are the same), the
-RTL is frozen at 0d907cd, and its sign-off run, signoff-6, read the configuration and
-pending list of commit 7a3982a. The release commit is tagged ``v1.0``.
-
-Signoff-6 reads ``SIGNOFF OPEN``: 28 checks passed, DRC and LVS among them, and electrical
-is open on the slew of one test net, which ``signoff/pending`` lists with its cause. The
-release is therefore not signed off.
+Release 1.0 is the routed Beaumaris-VTX block of run route-9, signed off. It was built by
+``make signoff`` from a clean checkout of commit fc22436 with an empty build folder, and
+its sign-off run, ``signoff-7``, reads ``SIGNOFF PASS``. ``signoff run --release`` on the
+same database (run ``signoff-7-release``) also reads ``SIGNOFF PASS``. The RTL is frozen
+at 0d907cd. The release commit is tagged ``v1.0``; between fc22436 and it only documents,
+run records and the hand-off and correlation scripts changed, none of which a flow stage
+or sign-off reads. An earlier tag on commit ea86ff7, which marked route-8 while it was
+still open, was renamed ``v1.0-open``.
 
 Contents
 --------
@@ -27,13 +27,32 @@ hand-off views                         ``build/views``, listed in *Beaumaris-VTX
 sign-off report                        ``build/signoff/beaumaris_vtx/report.json``
 sign-off figures                       ``runs/signoff.csv``
 run records                            ``runs/index.rst``
+power, drop and current density        ``runs/power_peak.rst``
 =====================================  ================================================
 
-``make views`` on route-8 wrote every view. Its read-back matched the LEF, the three
-timing models and the functional stand-alone constraints at the slow corner, and then
-failed the slow model's check in a top on one output (``apb_rdata[6]``, 1.6 ps apart
-against a 1.4 ps limit), so the typical and fast corners were not compared. The views
-are therefore not fit for hand-off without that caveat.
+``make views`` on route-9's database (run views-9) wrote every view and read every one
+back at every corner without a mismatch: the LEF, the three timing models, the six
+stand-alone constraint files to 0.0 ps, and the models in a top to 4.2 ps (slow), 4.1 ps
+(typical) and 3.8 ps (fast) within their stated allowances (*Beaumaris-VTX integration
+notes*, section Read-back).
+
+Figures
+-------
+
+From signoff-7 unless a row says otherwise; the README's table names the run of each.
+
+=====================================  ================================================
+figure                                 value
+=====================================  ================================================
+setup, ``func``, slow corner           +0.253 ns
+hold, worst corner                     +0.030 ns (fast)
+pins over a slew or capacitance limit  0
+DRC markers, LVS                       0, clean
+clock skew over every register         0.644 ns (sign-off); port registers 0.324 ns
+power over the peak workload           66.0 mW (estimate)
+static drop at 1.25 times              0.449% of VDD, 0.391% of VSS (estimate)
+cell area, die                         742,690 um2; 2,286.72 x 1,175.58 um
+=====================================  ================================================
 
 Changes since the RTL freeze
 ----------------------------
@@ -46,22 +65,25 @@ in the flow, the sign-off configuration and the hand-off scripts:
 * The flow times each corner on the parasitics that sign-off uses for it, which removed
   the 0.45 ns routed setup margin and closed the setup miss of the cluster decision
   (run records *Timing correlation with sign-off* and *Setup*).
-* The routed ECO runs in two rounds and buffers SRAM pins that the extracted wires leave
-  over their Liberty limits, which closed the SRAM capacitance miss (run record *Closure
-  runs route-7 and route-8*).
+* The routed ECO runs in two rounds, buffers SRAM pins that the extracted wires leave
+  over their Liberty limits (run record *Closure runs route-7 and route-8*), and sizes
+  buffers and inverters whose nets break a slew limit on the extracted wires (run record
+  *Closure run route-9*).
 * Registers left on trunk nets of the clock tree get a leaf buffer of their own.
 * Sign-off measures power over the peak workload's window (18,672 to 100,346 ns of the
   bench run).
-* The hand-off views are written with propagated clocks on each corner's parasitics, and
-  read back.
+* The hand-off views are written with propagated clocks on each corner's parasitics, one
+  corner a session, and read back with allowances that the block's own timing gives.
 
-Open items
-----------
+Known limits
+------------
 
-* The slew of the ``test_mode`` net to the clock gates (2.626 ns against 2.507 ns), listed
-  in ``signoff/pending``.
-* The model check of the hand-off views, above.
-* ``signoff run --release`` was not run, because the pending item fails it by
-  definition.
-* No ``make signoff`` from an empty build folder has been run at the release commit.
-  Route-7 was built that way at 39bacdf, and route-8 started from route-7's placement.
+* The clock tree's skew over every register is 0.68 ns at the slow corner by the flow's
+  measurement, within no budget but the port registers' 0.5 ns, which it meets.
+* A chip-level hold check on the timing models reads up to 1.7 ps optimistic at the
+  block's outputs (slow corner).
+* Power, drop and current density are estimates, since the SRAM Liberty's power is
+  given at the typical corner only.
+* Sign-off's own notes stand as it printed them, among them that its RTL-to-netlist
+  comparison rests 53 of 17,851 compare points on 20,000 random cycles and compares
+  with ``scan_en`` at 0 only.

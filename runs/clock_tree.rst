@@ -121,4 +121,9 @@ while the mean latency stayed at 2.94 ns. The routed database holds 1,035 hold b
 (16,901 um2) against route-7's 1,169 (19,089 um2). The latest registers are still those
 of layer 4's map and ingest behind the long tap nets, and the SRAM clock pins spread by
 0.74 ns, since they hang on the tree at the nearest free buffer. Neither was changed.
-Sign-off's own clock check on route-8 (signoff-6) passed.
+Sign-off's own clock check on route-8 (signoff-6) passed. Route-9 was built from an empty build folder with the same
+tree inputs; its clock tree database is byte for byte route-8's, and the routed figures
+above came out the same on it (0.676 ns over every register, 0.537 ns at the port
+registers, mean 2.937 ns), with 1,034 hold buffers (16,885 um2). Sign-off's clock check
+on route-9 (signoff-7) passed, with 0.644 ns of skew over every register and 0.318 ns at
+the ``clk`` port registers by its own measure.

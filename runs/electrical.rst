@@ -1,5 +1,5 @@
-Electrical limits at the SRAM pins
-==================================
+Electrical limits
+=================
 
 The SRAM macros' Liberty limits a pin's load to 64 fF and its input slew to 0.5952 ns at
 the slow corner. Layer 4's SRAMs have missed these limits in every sign-off run. Their read
@@ -35,16 +35,16 @@ macro's pin edge for every SRAM pin that the extracted wires leave over its capa
 or slew limit. In route-8 it buffered nine outputs and ``A_MEN`` of layer 4's second
 SRAM, and signoff-6 found every SRAM pin within its limits.
 
-=============================  =========  =========  =========  =========  =========
-figure at the slow corner      signoff-1  signoff-2  signoff-3  signoff-5  signoff-6
-=============================  =========  =========  =========  =========  =========
-SRAM outputs over 64 fF        3          14         7          4          0
-other pins over capacitance    1          0          0          0          0
-worst SRAM output (fF)         95.28      100.2      81.49      80.24      62.5
-SRAM inputs over slew          3          1          1          0          0
-worst SRAM input slew (ns)     0.6217     0.7218     0.7106     0.552      0.550
-other pins over slew           0          0          0          0          26
-=============================  =========  =========  =========  =========  =========
+=============================  =========  =========  =========  =========  =========  =========
+figure at the slow corner      signoff-1  signoff-2  signoff-3  signoff-5  signoff-6  signoff-7
+=============================  =========  =========  =========  =========  =========  =========
+SRAM outputs over 64 fF        3          14         7          4          0          0
+other pins over capacitance    1          0          0          0          0          0
+worst SRAM output (fF)         95.28      100.2      81.49      80.24      62.5       62.53
+SRAM inputs over slew          3          1          1          0          0          0
+worst SRAM input slew (ns)     0.6217     0.7218     0.7106     0.552      0.550      0.5619
+other pins over slew           0          0          0          0          26         0
+=============================  =========  =========  =========  =========  =========  =========
 
 The worst loads of signoff-5 and signoff-6 for the SRAM rows come from the flow's report
 of the same databases (run record *Closure runs route-7 and route-8*), since sign-off
@@ -59,6 +59,24 @@ reads up to 2.626 ns of slew against 2.507 ns in both modes:
    signoff-6  fail slew/func/slow_1p08V_125C: 26 pins over; worst ANTENNA_43/A 2.626 ns
               (at most 2.507), g_layer[4].u_cone_gate/u_cell/SCE 2.626 ns (at most 2.507)
 
-The antenna repair of the ECO's rounds in ``shift`` put 18 diodes on the net of
-``fanout15169``, and the ECO's ``repair_design``, which works there with wire-load
-estimates (EST-0027), did not buffer it. The miss is open in ``signoff/pending``.
+The net of ``fanout15169``, an ``sg13g2_buf_1``, runs about 700 um to the six clock gates
+and carries three antenna diodes at each gate's pin, 18 in all. The ECO's
+``repair_design`` works there with wire-load estimates (EST-0027), which read the net
+lighter than extraction does, so it never sized the driver. Commit fc22436 sizes, in each
+round of the routed ECO and on the extracted parasitics, every buffer or inverter that
+drives a pin over its slew limit, one step at a time until the net is clear. On
+route-8's final database that took ``fanout15169`` to ``sg13g2_buf_2`` and its pins to
+1.37 ns. In route-9, built from an empty build folder, the ``shift`` round did the same
+on its first extraction, and signoff-7 found no pin over a limit:
+
+.. code-block:: text
+
+   signoff-7  pass slew/func/slow_1p08V_125C: 0 pins over; worst
+              g_layer[4].u_map/u_sram1/u_macro/A_ADDR[0] 0.5619 ns (at most 0.5952)
+              pass capacitance/func/slow_1p08V_125C: 0 pins over; worst
+              g_layer[4].u_map/u_sram0/u_macro/A_DOUT[21] 62.53 fF (at most 64)
+
+The sizing covers slew only. In route-9 the ``shift`` round's ``repair_design`` left one
+of its own buffers at 0.31 pF against 0.30, which the ``func`` round then buffered; a
+capacitance miss left by the last round would reach sign-off. The details are in the run
+record *Closure run route-9 and sign-off runs signoff-7 and signoff-7-release*.

@@ -42,8 +42,15 @@ route-2               see index   -0.012 (flow)       not kept         not count
 route-3               see index   +0.051 (flow)       0                189 (3,086 um2)
 signoff-2 (route-4)   0d907cd     +0.051              0                244 (3,984 um2)
 signoff-3 (route-5)   5fad9ff     +0.0506 (fast)      0                244 (3,984 um2)
+signoff-5 (route-7)   28ad924     +0.041 (fast)       0                1,169 (19,089 um2)
+signoff-6 (route-8)   7a3982a     +0.029 (fast)       0                1,035 (16,901 um2)
+signoff-7 (route-9)   fc22436     +0.030 (fast)       0                1,034 (16,885 um2)
 ====================  ==========  ==================  ===============  =========================
 
 The buffer counts are cells named ``hold<N>`` in the routed database that each run left,
-except the trial's, whose database was not kept. Signoff-2's hold figure is from its
+except the trial's, whose database was not kept. From route-7 on, the flow repairs hold
+on sign-off's parasitics at the tree, global-route and routed stages (run record *Timing
+correlation with sign-off*). The count rose from 244 to 1,169 with that change; how much
+of the rise each part of it caused was not analysed. Route-8's leaf buffers for trunk
+registers took it to 1,035 (:doc:`clock_tree`). Signoff-2's hold figure is from its
 console record; its per-corner hold figures were not kept.

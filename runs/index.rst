@@ -236,6 +236,39 @@ remove or replace some of them, so the log's sums are not used here.
      - 742,710
      - 1,035 (16,901 um2)
      - :doc:`route_8`
+   * - route-9
+     - fc22436, ``make signoff`` from an empty build folder
+     - GDS
+     - +0.25 (flow, extracted)
+     - 0
+     - +0.03 (flow)
+     - 0
+     - router 0
+     - see signoff-7
+     - 1,034 (16,885 um2)
+     - :doc:`route_9`
+   * - signoff-7 (route-9)
+     - fc22436
+     - sign-off, PASS
+     - +0.253
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 742,690
+     - 1,034 (16,885 um2)
+     - :doc:`route_9`
+   * - signoff-7-release (route-9)
+     - fc22436
+     - sign-off with the release bars, PASS
+     - +0.253
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 742,690
+     - 1,034 (16,885 um2)
+     - :doc:`route_9`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
@@ -257,22 +290,22 @@ Each class of violation that a sign-off run or the flow has reported so far has 
 of its cause, fix and figures.
 
 ===========================  ======================  =====================================
-class                        record                  state at signoff-6
+class                        record                  state at signoff-7
 ===========================  ======================  =====================================
 setup                        :doc:`setup`            met, +0.253 ns
-hold                         :doc:`hold`             met, +0.029 ns
+hold                         :doc:`hold`             met, +0.030 ns
 electrical (SRAM pin loads)  :doc:`electrical`       met since route-8
-electrical (other slews)     :doc:`electrical`       open, ``test_mode`` net at 2.626 ns
-                                                     of 2.507
+electrical (other slews)     :doc:`electrical`       met since route-9
 clocks                       :doc:`clocks`           met
 scan latches and crossings   :doc:`structure`        met
-DRC                          no record yet           0STATE, density not checked
+DRC                          :doc:`drc`              0 markers since signoff-3
 antenna                      no record yet           met, never failed at sign-off
 LVS                          no record yet           clean, never failed
 IR drop                      :doc:`power_peak`       met, never failed
 ===========================  ======================  =====================================
 
-Other records: :doc:`clock_tree` (latency, skew and hold buffers by group on route-5),
-:doc:`correlation` (the flow's timing against sign-off's on route-5),
+Other records: :doc:`clock_tree` (latency, skew and hold buffers by group),
+:doc:`correlation` (the flow's timing against sign-off's on route-9),
 :doc:`placement_guides` (attempts to place the cluster decision in a box of its own) and
-:doc:`route_8` (the closure runs route-7 and route-8).
+:doc:`route_8` (the closure runs route-7 and route-8) and :doc:`route_9` (the signed-off
+run route-9, built from an empty build folder).

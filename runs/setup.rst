@@ -63,13 +63,16 @@ below. No RTL change was needed, and the decision's placement was not changed
               u_cluster_decision/work_multiplicity[17]$_DFFE_PP_/D
    signoff-6  pass setup/func/slow_1p08V_125C: 0.25262 ns (at least 0),
               g_layer[2].u_map/search_select_q$_DFF_P_/Q to g_layer[2].u_cone/layer_n[10]$_DFFE_PN0P_/D
+   signoff-7  pass setup/func/slow_1p08V_125C: 0.25272 ns (at least 0),
+              g_layer[2].u_map/search_select_q$_DFF_P_/Q to g_layer[2].u_cone/layer_n[10]$_DFFE_PN0P_/D
 
 ====================  ==========  ==========  =============  ===========  ==============
 run                   commit      WNS (ns)    TNS (ns)       endpoints    extraction
                                                              missing
 ====================  ==========  ==========  =============  ===========  ==============
 signoff-5 (route-7)   28ad924     +0.527      0              0            slow, max RC
-signoff-6 (route-8)   7a3982a     +0.253          0              0            slow, max RC
+signoff-6 (route-8)   7a3982a     +0.253      0              0            slow, max RC
+signoff-7 (route-9)   fc22436     +0.253      0              0            slow, max RC
 ====================  ==========  ==========  =============  ===========  ==============
 
 No sign-off run has been made on route-3's database, so its +0.118 ns was never read with
