@@ -7,7 +7,10 @@ its sign-off run, ``signoff-7``, reads ``SIGNOFF PASS``. ``signoff run --release
 same database (run ``signoff-7-release``) also reads ``SIGNOFF PASS``. The RTL is frozen
 at 0d907cd. The release commit is tagged ``v1.0``; between fc22436 and it only documents,
 run records and the hand-off and correlation scripts changed, none of which a flow stage
-or sign-off reads. An earlier tag on commit ea86ff7, which marked route-8 while it was
+or sign-off reads. No file under ``flow/``, ``rtl/``, ``tb/``, ``constraints/``,
+``signoff/``, ``tests/`` or ``model/`` differs between the two, and ``make final`` at the
+release commit found every stage's inputs unchanged against route-9's results. A second
+``make signoff`` from an empty build folder at the release commit itself was not run. An earlier tag on commit ea86ff7, which marked route-8 while it was
 still open, was renamed ``v1.0-open``.
 
 Contents
