@@ -531,25 +531,65 @@ TopMetal2, 0.4 on Via1 to Via4, 1.4 on TopVia1 and 10 on TopVia2.
 Clock tree
 ----------
 
-The core tree is built with ``test_mode`` at 1, so that the tree behind the test clock
-mux is balanced against the core tree as scan shift and capture see it. The kit's
-fanout limit of 8 holds on every clock net. The ten SRAM clock pins are left out of the
-tree and tapped from ungated tree buffers about 1.0 ns ahead of the mean register, which
-trades the SRAMs' generous input setup for their slow-corner input hold. Each register
-left on a long trunk net gets a leaf buffer of its own to keep its clock slew under
-150 ps at the typical corner.
+The ``clk`` tree is planned from the floorplan and the clock gates of the RTL. The pin
+sits on the west edge at the height of the middle band. The registers fill the core
+around the two SRAM rows, and most of them lie in the band, the gaps and the SRAM
+channels, so the tree is an H-tree over the register region. Its trunk comes from the pin
+along the band, its first branch point splits the core into east and west halves, and the
+next ones split each half into north and south and then into columns. The tree is built
+with ``test_mode`` at 1, so that the branch behind the test clock mux is balanced against
+the core tree as shift and capture see it. The kit's fanout limit of 8 holds on every
+clock net.
 
-The figures of runs ``route-4`` and ``route-5`` (the same tree) at the slow corner, from the project's clock report on
-the routed database. Sign-off's clocks check passed on the same database.
+=============  ==================  ===========================================  ==========================
+level          cell                place                                        load
+=============  ==================  ===========================================  ==========================
+root, trunk    ``sg13g2_buf_16``   at the pin and at the H-tree's branch points  up to 8 buffers, long wires
+branch         ``sg13g2_buf_8``    at the centre of the buffers it drives       up to 8 buffers
+leaf           ``sg13g2_buf_4``    at the centre of its cluster                 up to 8 clock pins within
+                                                                                50 um
+SRAM branch    ``sg13g2_buf_4``    in each SRAM pair's channel, midway between  the pair's two ``A_CLK``
+                                   the two pin edges                            pins
+clock gate     ``sg13g2_slgcp_1``  at the centre of the registers and gates it  its own leaves and branches
+                                   drives
+=============  ==================  ===========================================  ==========================
 
-=========================  =====  ==========  ==========
-group                      pins   mean (ns)   skew (ns)
-=========================  =====  ==========  ==========
-``clk`` registers          5088   2.894       0.602
-``clk`` port registers     227    2.869       0.375
-SRAM clock pins            10     2.086       0.536
-``pclk`` registers         283    1.687       0.071
-=========================  =====  ==========  ==========
+The depth follows from the counts. The 5,088 ``clk`` register pins need at least 636
+leaves of eight. Branch levels of eight take them to 80 and then to 10 buffers, and the
+trunk joins those, so an ungated register sits five buffers below the pin. A gate takes
+the place of one buffer level in its branch. The longest branch is the cluster decision's
+record banks, whose registers are behind two gates in series (``u_decision_gate`` and a
+bank gate, 0.2 to 0.4 ns each at the slow corner). The decision gate therefore stands
+beside the four bank gates, near their registers' centre, and is fed early from the
+trunk. With 0.12 to 0.18 ns a buffer level and 0.2 ns of wire, the banks' registers are
+reached after about 1.6 ns at the slow corner, and the builder delays the other branches
+to the same latency with small buffers.
+
+The trunk and branch wires are estimated as ``Metal4`` and ``Metal5`` wires (0.66 ohm and
+0.13 fF a micron at the typical corner, against 2.5 ohm and 0.14 fF for the stock
+estimate of lower layers), since long clock wires are routed there. Their nets carry a
+non-default rule of twice the width and twice the spacing, so that the estimate holds
+once routed. A leaf's net stays on the stock rule and layers.
+
+The cone engines, the recentering unit, the seed buffer, the register file and the
+cluster decision each have their gate at the centre of the registers it drives, so that
+its branch starts in the middle of its registers. The test clock mux sits at the centre
+of the APB registers and its two gates. In ``shift`` its ``A1`` input comes from the
+ungated tree, and the whole APB branch, the mux included, is then timed as part of the
+``clk`` tree.
+
+The ten SRAM clock pins are left out of the tree. Each SRAM pair's two clock pins face
+each other across the pair's channel, and one buffer in the channel drives both. That
+buffer is fed from the ungated tree buffer, within 500 um and with room under the fanout
+limit, whose arrival plus the branch's own delay comes closest to the mean register
+latency less the planned lead of 1.0 ns (``BVTX_SRAM_CLOCK_LEAD``). The lead trades the
+SRAMs' input setup for their input hold (up to 1.23 ns at the slow corner and 0.58 ns at
+the fast one) and gives the read data the same time to reach its registers.
+
+The targets of the tree at the slow corner are a mean latency of at most 2.0 ns and a
+skew of at most 0.40 ns over every ``clk`` register, by ``scripts/clock_groups.py`` and
+by sign-off's clock check. Over the peak workload at the typical corner the clock tree may
+take at most 12.0 mW, and the block at most 56.0 mW.
 
 Timing budget
 -------------

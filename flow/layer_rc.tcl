@@ -11,7 +11,8 @@ set layers {
   Metal5    6.84051E-04 8.57431E-05
   TopMetal1 1.28E-05    1.11E-04
 }
-set wires {signal {2.07259E-03 1.73072E-04} clock {2.48603E-03 1.44812E-04}}
+# clock wires as the mean of Metal4 and Metal5, where the tree's long nets are routed
+set wires {signal {2.07259E-03 1.73072E-04} clock {6.57738E-04 1.25994E-04}}
 
 # cut resistances of the technology LEF, ten times the platform's
 set vias {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022}

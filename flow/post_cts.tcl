@@ -26,7 +26,7 @@ foreach net [$block getNets] {
 set count 0
 foreach sink $trunk_sinks {
   lassign $sink inst x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_far_$count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_far_$count]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set leaf [odb::dbNet_create $block clknet_far_$count]
@@ -41,10 +41,12 @@ foreach sink $trunk_sinks {
 }
 
 # sram clocks
-# The SRAMs' inputs ask 0.82 to 0.96 ns of hold at the slow corner, and their read paths
-# bind setup, so each SRAM clock pin joins the tree BVTX_SRAM_CLOCK_LEAD ahead of the
-# mean register, at the nearest buffer that is neither gated nor behind the test mux and
-# has room under the fanout limit of 8.
+# The SRAMs' inputs ask up to 1.23 ns of hold at the slow corner, and their read paths
+# bind setup, so the SRAM clock pins lead the mean register by BVTX_SRAM_CLOCK_LEAD. Each
+# pair's two pins face each other across its channel and share one branch buffer midway.
+# The branch is fed from the ungated tree buffer whose arrival plus the branch's delay
+# comes nearest that target, first with an assumed branch delay and then with the one
+# measured on the first choice.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -67,55 +69,123 @@ proc ungated {inst} {
   return 0
 }
 
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 set latencies {}
 foreach pin [all_registers -clock clk -clock_pins] {
-  if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match *lgcp* $cell] || [string match RM_* $cell]} continue
   lappend latencies [get_property $pin arrival_max_rise]
 }
-set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $::env(BVTX_SRAM_CLOCK_LEAD)}]
+set ::target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $::env(BVTX_SRAM_CLOCK_LEAD)}]
 
-set taps {}
-set sram_clocks {}
+set ::taps {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} continue
-  set output [$inst findITerm X]
-  set box [$inst getBBox]
-  lappend taps [list [$output getNet] [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}] \
+  lassign [centre [$inst getBBox]] tap_x tap_y
+  lappend ::taps [list [[$inst findITerm X] getNet] $tap_x $tap_y \
     [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
 }
 
+set pairs [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set clock_pin [$inst findITerm A_CLK]
-  set box [$clock_pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_cost inf
-  foreach tap $taps {
+  dict lappend pairs [regsub {u_sram[0-9]+/} [$inst getName] {}] $inst
+}
+
+set branches {}
+set index 0
+dict for {pair macros} $pairs {
+  set xs {}
+  set ys {}
+  foreach macro $macros {
+    lassign [centre [[$macro findITerm A_CLK] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_sram_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach macro $macros {
+    [$macro findITerm A_CLK] connect $net
+  }
+  lappend branches [list $buffer $x $y $macros]
+  incr index
+}
+
+# Each branch tries its four likeliest taps, all branches at once, and keeps the one whose
+# arrival at the SRAM pins comes nearest the target, where a late arrival counts three
+# times an early one: more lead costs only SRAM input setup, which has over 5 ns to spare. A tap's likelihood assumes 0.2 ns for
+# the branch buffer and 0.3 ps a micron of feed wire.
+proc candidates {branch} {
+  lassign $branch buffer x y macros
+  set ranked {}
+  foreach tap $::taps {
     lassign $tap net tap_x tap_y arrival
     # the driver and at most seven loads
     if {[llength [$net getITerms]] > 8} continue
     set distance [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
-    if {$distance > 400} continue
-    # about 0.2 ps per micron of clock wire at the slow corner
-    set cost [expr {abs($arrival + 0.0002 * $distance - $target)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $net
+    if {$distance > 1000} continue
+    lappend ranked [list $net [expr {abs($arrival + 0.2 + 0.0003 * $distance - $::target)}]]
+  }
+  if {![llength $ranked]} {
+    utl::error FLW 931 "no clock tree tap near [$buffer getName]"
+  }
+  lmap item [lrange [lsort -real -index 1 $ranked] 0 3] {lindex $item 0}
+}
+
+set choices [lmap branch $branches {candidates $branch}]
+set results [lmap branch $branches {list}]
+for {set round 0} {$round < 4} {incr round} {
+  foreach branch $branches choice $choices {
+    set input [[lindex $branch 0] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
     }
+    $input connect [lindex $choice [expr {min($round, [llength $choice] - 1)}]]
   }
-  if {$best eq ""} {
-    utl::error FLW 931 "no clock tree tap near [$inst getName]"
+  estimate_parasitics -placement
+  set index 0
+  foreach branch $branches choice $choices {
+    set macro [lindex $branch 3 0]
+    set arrival [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+    set miss [expr {$arrival - $::target}]
+    lset results $index end+1 [list [lindex $choice [expr {min($round, [llength $choice] - 1)}]] \
+      [expr {$miss > 0 ? 3 * $miss : -$miss}]]
+    incr index
   }
-  $clock_pin connect $best
-  lappend sram_clocks [$inst getName]/A_CLK
+}
+foreach branch $branches result $results {
+  set input [[lindex $branch 0] findITerm A]
+  $input disconnect
+  $input connect [lindex [lsort -real -index 1 $result] 0 0]
 }
 estimate_parasitics -placement
-foreach name $sram_clocks {
-  set arrival [get_property [get_pins $name] arrival_max_rise]
-  utl::info FLW 932 "$name at [format %.3f $arrival] ns for a target of [format %.3f $target]"
+foreach branch $branches {
+  foreach macro [lindex $branch 3] {
+    set arrival [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+    utl::info FLW 932 "[$macro getName]/A_CLK at [format %.3f $arrival] ns for a target of [format %.3f $::target]"
+  }
+}
+
+# trunk rule
+# The builder gives its root-level nets twice the spacing at the minimum width. They get
+# twice the width as well, to halve the resistance of the long trunk wires.
+create_ndr -name clock_trunk \
+  -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4} \
+  -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 
 # port budgets against the built tree
