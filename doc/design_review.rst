@@ -5,7 +5,9 @@ The plan was reviewed before design work against the statement of work, from thr
 sides: ordinary operation, limits and errors and mode changes, and the budgets. A
 second review of the plan added cases S1 to S6. Each row gives the failing case, its
 severity, the fix that the specification now carries (or the reason for none), and the
-bench run or flow run that covers it. Bench runs are named by their plusargs.
+bench run or flow run that covers it. Bench runs are named by their plusargs. The clock
+tree of release 1.1 was reviewed before it was built, from the statement of work and its
+plan alone, by working concrete cases through it (rows CT1 to CT6).
 
 First review
 ------------
@@ -166,3 +168,66 @@ Second review
      - After a core reset the applied copy, which only ``APPLY`` and the APB reset
        change, is sent.
      - ``test=core_reset`` (partial write before the reset)
+
+Clock tree review
+-----------------
+
+The cases worked were the SRAM clock lead against the macros' hold at both corners, the
+branch behind the test clock mux in ``shift``, a gated branch's enable against its gate
+and the port registers' skew. The gates' enable setup (6.1 ns and more to spare at the
+slow corner) and the port registers' skew showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT1
+     - The timing budget and the clock tree gave different SRAM input hold figures.
+       With the lead, an SRAM input has less hold slack at the fast corner (+0.30 ns)
+       than at the slow one (+0.56 ns), so the slow corner does not bind.
+     - minor
+     - One set of figures with their clock slew, and hold repair of the SRAM inputs at
+       both corners.
+     - sign-off hold at the fast corner, route-10
+   * - CT2
+     - Four of the five SRAM pairs are over 500 um from the first branch point. Fed from
+       later taps, their lead falls to about 0.7 ns, 0.35 ns at the fast corner, and an
+       input launched by an early register then misses hold by 0.05 ns.
+     - moderate
+     - Taps up to 1,000 um away, the tap chosen by its measured arrival with late
+       arrivals weighted three times, and hold repair at both corners.
+     - SRAM lead table of ``scripts/clock_groups.py`` at both corners, sign-off hold,
+       route-10
+   * - CT3
+     - In ``shift`` nothing bounds the skew between the APB registers behind the test
+       clock mux and the core registers. A scan hop between them fails hold at the fast
+       corner above 0.15 ns of skew.
+     - moderate
+     - Shift hold is repaired at both corners with 0.1 ns of margin, and the tree is
+       measured in ``shift`` as well.
+     - ``scripts/clock_groups.py --mode shift`` at both corners, sign-off ``shift``
+       hold, route-10
+   * - CT4
+     - A gate was given 0.2 to 0.4 ns. ``sg13g2_slgcp_1`` takes 0.43 ns with eight
+       ``sg13g2_buf_8`` inputs and 0.59 ns with 0.1 pF at the slow corner.
+     - moderate
+     - The plan gives 0.4 to 0.6 ns and feeds the gates early in the trunk.
+     - gate arrivals of the tree stage, run record *Clock tree of release 1.1*
+   * - CT5
+     - The depth and latency estimate left out a trunk level and the branch level under
+       each bank gate (199 or more registers need 25 leaves).
+     - minor
+     - Five or six buffers to an ungated register, and 1.75 to 1.85 ns to the banks'
+       registers at the slow corner.
+     - run record *Clock tree of release 1.1*
+   * - CT6
+     - The tree counted 5,088 clock pins, but with ``test_mode`` at 1 the APB registers
+       join it.
+     - minor
+     - 5,371 clock pins and 672 leaves at the least.
+     - tree structure of ``scripts/clock_groups.py``, route-10

@@ -541,50 +541,56 @@ with ``test_mode`` at 1, so that the branch behind the test clock mux is balance
 the core tree as shift and capture see it. The kit's fanout limit of 8 holds on every
 clock net.
 
-=============  ==================  ===========================================  ==========================
-level          cell                place                                        load
-=============  ==================  ===========================================  ==========================
-root, trunk    ``sg13g2_buf_16``   at the pin and at the H-tree's branch points  up to 8 buffers, long wires
-branch         ``sg13g2_buf_8``    at the centre of the buffers it drives       up to 8 buffers
-leaf           ``sg13g2_buf_4``    at the centre of its cluster                 up to 8 clock pins within
-                                                                                50 um
-SRAM branch    ``sg13g2_buf_4``    in each SRAM pair's channel, midway between  the pair's two ``A_CLK``
-                                   the two pin edges                            pins
-clock gate     ``sg13g2_slgcp_1``  at the centre of the registers and gates it  its own leaves and branches
-                                   drives
-=============  ==================  ===========================================  ==========================
+=============  ==================  ============================================  ==========================
+level          cell                place                                         load
+=============  ==================  ============================================  ==========================
+root, trunk    ``sg13g2_buf_16``   at the pin and at the H-tree's branch points  up to 8 buffers or gates
+branch         ``sg13g2_buf_8``    at the centre of the buffers it drives        up to 8 buffers
+leaf           ``sg13g2_buf_4``    at the centre of its cluster                  up to 8 clock pins within
+                                                                                 50 um
+own leaf       ``sg13g2_buf_4``    beside a register that the builder left on a  that register
+                                   trunk net
+SRAM branch    ``sg13g2_buf_4``    in each SRAM pair's channel, midway between   the pair's two ``A_CLK``
+                                   the two pin edges                             pins
+clock gate     ``sg13g2_slgcp_1``  at the centre of what it drives               its own branch
+=============  ==================  ============================================  ==========================
 
-The depth follows from the counts. The 5,088 ``clk`` register pins need at least 636
-leaves of eight. Branch levels of eight take them to 80 and then to 10 buffers, and the
-trunk joins those, so an ungated register sits five buffers below the pin. A gate takes
-the place of one buffer level in its branch. The longest branch is the cluster decision's
-record banks, whose registers are behind two gates in series (``u_decision_gate`` and a
-bank gate, 0.2 to 0.4 ns each at the slow corner). The decision gate therefore stands
-beside the four bank gates, near their registers' centre, and is fed early from the
-trunk. With 0.12 to 0.18 ns a buffer level and 0.2 ns of wire, the banks' registers are
-reached after about 1.6 ns at the slow corner, and the builder delays the other branches
-to the same latency with small buffers.
+The depth follows from the counts. With ``test_mode`` at 1 the tree reaches 5,371
+register clock pins (5,087 ``clk`` flops, 282 APB flops behind the test clock mux and
+two lockup latches). At eight a leaf they need at least 672 leaves, branch levels of eight
+take these to 84 and 11 buffers, and two trunk buffers join those below the root, so an
+ungated register sits five or six buffers below the pin. A gate takes the place of one
+buffer level in its branch. A ``sg13g2_slgcp_1`` takes 0.4 to 0.6 ns at the slow corner
+with the load of a branch of eight buffers, so its branches start early in the trunk. The
+longest branch is the cluster decision's record banks, whose 1,072 registers are behind two
+gates in series (``u_decision_gate`` and a bank gate). With the root, a trunk buffer, both
+gates, a branch level and the leaves, they are reached after 1.75 to 1.85 ns at the slow
+corner, and the builder delays the other branches to the same latency with buffers of the
+list. The latency target of 2.0 ns leaves 0.15 to 0.25 ns for detours.
 
-The trunk and branch wires are estimated as ``Metal4`` and ``Metal5`` wires (0.66 ohm and
-0.13 fF a micron at the typical corner, against 2.5 ohm and 0.14 fF for the stock
-estimate of lower layers), since long clock wires are routed there. Their nets carry a
-non-default rule of twice the width and twice the spacing, so that the estimate holds
-once routed. A leaf's net stays on the stock rule and layers.
+The tree's wires are estimated as ``Metal4`` and ``Metal5`` wires (0.66 ohm and 0.13 fF a
+micron at the typical corner, against 2.5 ohm and 0.14 fF for the stock estimate of lower
+layers), since the router puts long clock nets there. No repeater distance is forced,
+so the builder repeats a wire only where the estimate asks for it. The builder's
+root-level nets carry a non-default rule of twice the width and twice the spacing on
+``Metal2`` to ``Metal5``. The leaves' nets keep the stock rule.
 
-The cone engines, the recentering unit, the seed buffer, the register file and the
-cluster decision each have their gate at the centre of the registers it drives, so that
-its branch starts in the middle of its registers. The test clock mux sits at the centre
-of the APB registers and its two gates. In ``shift`` its ``A1`` input comes from the
-ungated tree, and the whole APB branch, the mux included, is then timed as part of the
-``clk`` tree.
+The builder places each clock gate at the centre of what it drives, and the cone engines,
+the recentering unit, the seed buffer, the register file and the cluster decision start
+their branches there. The test clock mux stands at the centre of the APB registers and
+its two gates. In ``shift`` its ``A1`` input comes from the ungated tree, and the APB
+branch behind it is part of the ``clk`` tree.
 
 The ten SRAM clock pins are left out of the tree. Each SRAM pair's two clock pins face
 each other across the pair's channel, and one buffer in the channel drives both. That
-buffer is fed from the ungated tree buffer, within 500 um and with room under the fanout
-limit, whose arrival plus the branch's own delay comes closest to the mean register
-latency less the planned lead of 1.0 ns (``BVTX_SRAM_CLOCK_LEAD``). The lead trades the
-SRAMs' input setup for their input hold (up to 1.23 ns at the slow corner and 0.58 ns at
-the fast one) and gives the read data the same time to reach its registers.
+buffer is fed from an ungated tree buffer within 1,000 um that has room under the fanout
+limit, chosen so that the SRAM pins lead the mean register by the planned 1.0 ns
+(``BVTX_SRAM_CLOCK_LEAD``) or a little more. Of the four likeliest taps, the one whose
+measured arrival comes nearest is kept, and a late arrival counts three times an early
+one, because more lead costs only SRAM input setup, which has over 5 ns to spare. The
+lead trades that setup for the SRAMs' input hold and gives the read data the same time
+to reach its registers. The lead shrinks with the tree's delay at the fast corner, to
+about half, and the flow's hold repair at both corners covers what it leaves.
 
 The targets of the tree at the slow corner are a mean latency of at most 2.0 ns and a
 skew of at most 0.40 ns over every ``clk`` register, by ``scripts/clock_groups.py`` and
@@ -610,9 +616,11 @@ recentering stages 3 and 7         one period for the wire between the band and 
                                    channels, up to about 1.2 mm
 =================================  ===================================================
 
-The SRAM inputs need 0.82 to 0.96 ns of hold at the slow corner and up to 0.34 ns at
-the fast one (kit Liberty), so the slow corner binds the hold repair on the SRAM input
-pins, and room for the delay cells is kept in each channel.
+The SRAM inputs need up to 0.85 ns of hold at the slow corner and 0.37 ns at the fast
+one at the tree's clock slew of about 0.1 ns (kit Liberty, address pins), and up to
+1.38 and 0.64 ns at the tables' largest clock slew. The SRAM clock lead covers most of
+it at the slow corner and half as much at the fast one, so the hold repair on the SRAM
+input pins runs at both corners, and room for the delay cells is kept in each channel.
 
 Crossings between ``clk`` and ``pclk`` go through synchronizers and are bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with

@@ -40,6 +40,25 @@ foreach sink $trunk_sinks {
   incr count
 }
 
+# roots at the pin
+# The builder puts the roots of the gates' tree and of the register tree at the centre of
+# their sinks, so the pin's driver (sg13g2_buf_4 by the port limits) drove 1,100 um of
+# trunk wire to them: 0.27 ns and 0.30 ns of slew at the slow corner. Beside the pin, each
+# root's sg13g2_buf_16 drives that wire instead.
+set port [$block findBTerm clk]
+set pin_box [$port getBBox]
+set core [$block getCoreArea]
+set root_x [expr {max([$pin_box xMin], [$core xMin])}]
+set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach load [[$port getNet] getITerms] {
+  set root [$load getInst]
+  if {![string match clkbuf_* [$root getName]]} continue
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  utl::info FLW 934 "[$root getName] moved beside the clk pin"
+}
+detailed_placement
+
 # sram clocks
 # The SRAMs' inputs ask up to 1.23 ns of hold at the slow corner, and their read paths
 # bind setup, so the SRAM clock pins lead the mean register by BVTX_SRAM_CLOCK_LEAD. Each

@@ -602,7 +602,13 @@ def main():
     parser.add_argument("--hold-only", action="store_true", help="tree structure and hold buffers, no timing")
     parser.add_argument("--threads", default="2")
     parser.add_argument("--out", help="also write the report here")
+    parser.add_argument("--max-skew", type=float, help="target for clk over every register at the slow corner, ns")
+    parser.add_argument("--max-mean", type=float, help="target for clk's mean register latency at the slow corner, ns")
     arguments = parser.parse_args()
+    targets = {"clock_skew_ns_slow": arguments.max_skew, "clock_latency_ns_slow": arguments.max_mean}
+    targets = {name: value for name, value in targets.items() if value is not None}
+    if targets and ("slow" not in arguments.corner or arguments.hold_only):
+        fail("the targets are for the slow corner: measure it with timing")
     database = Path(arguments.db).resolve()
     if not database.is_file():
         fail(f"{database} does not exist")
@@ -666,12 +672,22 @@ def main():
     hold_lines, hold_figures = hold_buffers(first)
     figures.update(hold_figures)
     lines += [""] + hold_lines + ["", "figures"] + [f"{name} {value}" for name, value in figures.items()]
+    missed = []
+    if targets:
+        lines += ["", "targets (clk, slow corner)"]
+        for name, limit in targets.items():
+            if name not in figures:
+                fail(f"no figure {name} to hold to its target")
+            verdict = "met" if figures[name] <= limit else "missed"
+            lines.append(f"{name} {figures[name]} at most {limit}: {verdict}")
+            if verdict == "missed":
+                missed.append(name)
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if arguments.out:
         Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.out).write_text(text)
-    return 0
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":

@@ -20,6 +20,20 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 from_ns = 18672
 to_ns = 100346
 
+# release 1.1: power at the peak workload, typical corner
+[[goal]]
+figure = "power_mw"
+max = 56.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 12.0
+
+# release 1.1: clk skew over every register at the slow corner by the clock check
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.40
+
 [[mode]]
 name = "func"
 sdc = ["constraints/beaumaris_vtx_func.sdc"]
