@@ -59,6 +59,161 @@ foreach load [[$port getNet] getITerms] {
 }
 detailed_placement
 
+# gates behind gates
+# The builder drives the four bank gates from u_decision_gate through a tree of its own
+# (0.35 ns), on the longest branch of the block. Those buffers go, and the gate drives the
+# bank gates itself.
+proc clock_loads {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+proc is_gate {inst} {
+  string match *lgcp* [[$inst getMaster] getName]
+}
+proc only_gates {inst} {
+  if {![string match clkbuf_* [$inst getName]]} {
+    return [is_gate $inst]
+  }
+  foreach pin [clock_loads [[$inst findITerm X] getNet]] {
+    if {![only_gates [$pin getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc hang_gates {net} {
+  foreach pin [clock_loads $net] {
+    set inst [$pin getInst]
+    if {![string match clkbuf_* [$inst getName]] || ![only_gates $inst]} continue
+    set output [[$inst findITerm X] getNet]
+    hang_gates $output
+    foreach load [clock_loads $output] {
+      $load disconnect
+      $load connect $net
+    }
+    utl::info FLW 935 "[$inst getName] removed between two gates"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    hang_gates [[$inst findITerm GCLK] getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && [llength [clock_loads [[$inst findITerm GCLK] getNet]]] > 8} {
+    utl::error FLW 936 "[$inst getName] drives more than 8 clock pins"
+  }
+}
+
+# delay chains
+# The builder delays the faster branches with chains of buffers. With the roots beside the
+# pin and the bank gates on their gate, the branches behind a chain are late against
+# those behind none. Each chain loses buffers from its head while its registers' mean
+# arrival stays above the mean of the registers behind no chain, deepest chains first.
+proc registers_behind {net} {
+  set found {}
+  foreach pin [clock_loads $net] {
+    set inst [$pin getInst]
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] || [string match delaybuf_* $name]} {
+      lappend found {*}[registers_behind [[$inst findITerm X] getNet]]
+    } elseif {[is_gate $inst]} {
+      lappend found {*}[registers_behind [[$inst findITerm GCLK] getNet]]
+    } elseif {[[$inst getMaster] findMTerm X] ne "NULL" && [[$inst getMaster] findMTerm A1] ne "NULL"} {
+      lappend found {*}[registers_behind [[$inst findITerm X] getNet]]
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend found "$name/[[$pin getMTerm] getName]"
+    }
+  }
+  return $found
+}
+proc chain_of {head} {
+  set cells [list $head]
+  while 1 {
+    set loads [clock_loads [[[lindex $cells end] findITerm X] getNet]]
+    if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} break
+    lappend cells [[lindex $loads 0] getInst]
+  }
+  return $cells
+}
+proc overlaps {pins sorted} {
+  foreach pin $pins {
+    if {[lsearch -sorted -exact $sorted $pin] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+set_propagated_clock [all_clocks]
+for {set pass 0} {$pass < 8} {incr pass} {
+  estimate_parasitics -placement
+  set chains {}
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]] &&
+        [llength [clock_loads [[$inst findITerm A] getNet]]] == 1} continue
+    set cells [chain_of $inst]
+    set pins [registers_behind [[[lindex $cells end] findITerm X] getNet]]
+    lappend chains [list $cells $pins]
+    lappend chained {*}$pins
+  }
+  set chained [lsort -unique $chained]
+  set free {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match *lgcp* $cell] || [string match RM_* $cell]} continue
+    if {[lsearch -sorted -exact $chained $name] < 0} {
+      lappend free $name
+    }
+  }
+  set reference [mean_arrival $free]
+  set trimmed {}
+  set changed 0
+  foreach chain [lsort -integer -index 2 [lmap chain $chains {list {*}$chain [llength [lindex $chain 1]]}]] {
+    lassign $chain cells pins
+    if {![llength $pins] || [overlaps $pins $trimmed]} continue
+    set head [lindex $cells 0]
+    set tail [lindex $cells end]
+    set step [expr {([get_property [get_pins [$tail getName]/X] arrival_max_rise] -
+                     [get_property [get_pins [$head getName]/X] arrival_max_rise]) / max(1, [llength $cells] - 1)}]
+    set step [expr {$step > 0.05 ? $step : 0.1}]
+    set count [expr {min([llength $cells], int(([mean_arrival $pins] - $reference) / $step + 0.5))}]
+    if {$count <= 0} continue
+    foreach inst [lrange $cells 0 [expr {$count - 1}]] {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach load [clock_loads $output] {
+        $load disconnect
+        $load connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    utl::info FLW 937 "pass $pass: $count of [llength $cells] buffers off the chain ahead of [llength $pins] registers"
+    lappend trimmed {*}$pins
+    set trimmed [lsort -unique $trimmed]
+    set changed 1
+  }
+  if {!$changed} break
+}
+
 # sram clocks
 # The SRAMs' inputs ask up to 1.23 ns of hold at the slow corner, and their read paths
 # bind setup, so the SRAM clock pins lead the mean register by BVTX_SRAM_CLOCK_LEAD. Each

@@ -1,0 +1,70 @@
+Clock tree of release 1.1
+=========================
+
+Release 1.0's tree (route-9, signoff-7) spent 21.5 mW of the block's 66.0 mW at the peak
+workload. Its 1,447 buffers were all ``sg13g2_buf_16``: the tree builder picks the
+strongest buffer of the kit when it is given no list, and ``CTS_BUF_DISTANCE`` of 100 put
+a repeater on about every 190 um of trunk. By sign-off's instance power (signoff-7,
+``power/instances.tsv``) the ``sg13g2_buf_16`` cells took 13.16 mW of internal power and
+6.98 mW of switching power, the clock gates, the test clock mux and the dummy loads under
+1 mW together. The release 1.1 tree is planned in the specification's *Clock tree*
+section.
+
+Tries at the tree stage
+-----------------------
+
+Each try built the tree on route-9's placed database (commit 40bd0ef) with the stage's
+hooks as they stood and the listed builder arguments given on the command line, without
+the timing repair that follows the tree. The figures are placement estimates at the slow
+corner (latency and skew over the 5,088 ``clk`` registers, worst setup and hold slack
+before repair). Tree power is the estimate of the tree's cells over the peak workload at
+the typical corner, with sign-off's activity of signoff-7 and its power script's
+reading of it on the estimated parasitics; the same estimate of release 1.0's tree (try
+T0) read 21.35 mW for the tree and 65.8 mW for the block, against sign-off's 21.49 and
+66.0 mW on the routed block.
+
+====  ===================================================  ======  =====  ======  ======  =====  ======
+try   change                                               skew    mean   setup   hold    tree   block
+                                                           (ns)    (ns)   (ns)    (ns)    (mW)   (mW)
+====  ===================================================  ======  =====  ======  ======  =====  ======
+T0    release 1.0: no list, distance 100                   0.696   3.191  +0.24   -0.27   21.35  65.8
+T1    buf_16 root, list buf_4 to buf_16, buf_4 leaves,     0.439   2.522  +0.40   -0.17   12.47  56.7
+      distance 400, clock wires as Metal4 and Metal5
+T2    T1 with the gates moved to their registers' centre   0.436   2.526  +0.43   -0.24   12.50  56.7
+T3    T2 with buf_8 between root and leaves, no dummy      0.526   2.518  +0.38   -0.37   10.90  55.1
+      loads
+T4    T3 with buf_2 leaves and balanced levels             0.562   2.532  +0.34   -0.37    9.95  54.0
+T5    T3 without a forced repeater distance               0.389   2.466  +0.40   -0.44   10.29  54.5
+T6    T5 with a buf_8 root                                 0.661   2.473  +0.38   -0.41    8.78  53.0
+T7    T6 with buf_2 leaves                                 0.618   2.512  +0.40   -0.46    7.80  51.9
+T8    T5 with buf_2 leaves                                 0.414   2.481  +0.38   -0.46    9.34  53.4
+T9    T5 without the gate moves, SRAM pairs on branch      0.412   2.490  +0.36   -0.08   10.06  54.3
+      buffers of their own, own leaves as buf_4
+====  ===================================================  ======  =====  ======  ======  =====  ======
+
+What the tries showed:
+
+* The buffer list by level took the tree from 21.4 to about 10 mW (T1 to T5). Most of the
+  rest is the leaves' switching power into the register clock pins, which no tree
+  changes.
+* The root buffer also serves the H-tree's branch points. With ``sg13g2_buf_16`` out of the
+  list, T3 came out figure for figure the same. A ``sg13g2_buf_8`` there saved
+  1.5 mW but raised the skew to 0.66 ns (T6, T7), so the trunk keeps ``sg13g2_buf_16``.
+* Leaves of ``sg13g2_buf_2`` saved 0.95 mW and cost 0.025 ns of skew (T8 against T5).
+  The plan keeps ``sg13g2_buf_4`` for the skew target.
+* Moving the clock gates to their registers' centre ahead of the tree changed little
+  (T2, T5 against T9): the builder places each gate itself, and the gates stood at the
+  same places with and without the move, which is therefore not in the flow.
+* Without a forced repeater distance the builder repeated fewer wires and the skew fell
+  to 0.39 ns (T5).
+* The SRAM branch buffers took the worst hold before repair from -0.44 to -0.08 ns (T9),
+  since the SRAM pins had hung on late taps and had lost their lead.
+* ``-balance_levels``, ``-apply_ndr half`` and a macro cluster of four gates built the
+  same tree as T9, figure for figure.
+
+The latency stays near 2.5 ns in every try. On T9's tree the latest register of a
+decision bank was reached after 2.53 ns: 0.27 ns through the pin's driver into 880 um of
+wire to the root, 0.25 ns in the root, 0.17 ns in a trunk buffer, 0.49 ns in
+``u_decision_gate`` (0.41 ns of slew), two buffers of 0.35 ns to the bank gates, 0.20 ns
+in the bank gate and four levels of 0.77 ns under it. Moving the roots beside the pin
+(``flow/post_cts.tcl``) took the mean to 2.34 ns and the skew to 0.44 ns on T9's tree.
