@@ -49,10 +49,14 @@ flow-report: final
 	python3 scripts/clock_report.py --db $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef --mode func
 	python3 scripts/clock_report.py --db $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef --mode shift
 
-# pictures of the routed block by unit and of its power grid
+# pictures of the routed block by unit, of its power grid and of its clock tree
 flow-pictures: final
 	BVTX_ODB=$(FLOW_RESULTS)/6_final.odb BVTX_GEOMETRY=$(FLOW_WORK)/geometry.txt \
 	  BVTX_GRID_IMAGE=$(FLOW_WORK)/grid.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/geometry.txt $(FLOW_WORK)/block.png \
 	  --small $(FLOW_WORK)/block_small.png --caption "$(PICTURE_CAPTION)"
+	BVTX_ODB=$(FLOW_RESULTS)/6_final.odb BVTX_TREE=$(FLOW_WORK)/clock_tree.txt \
+	  openroad -no_init -no_splash -exit scripts/clock_tree_picture.tcl
+	$(PYTHON_EXE) scripts/clock_tree_picture.py $(FLOW_WORK)/clock_tree.txt $(FLOW_WORK)/clock_tree.png \
+	  --caption "$(TREE_CAPTION)"

@@ -214,6 +214,42 @@ for {set pass 0} {$pass < 8} {incr pass} {
   if {!$changed} break
 }
 
+# early gated branches
+# A gate behind no chain whose registers are early on average gets sg13g2_buf_4 delay
+# buffers ahead of it, one for each buffer delay below the mean of all registers.
+estimate_parasitics -placement
+set everyone {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match *lgcp* $cell] || [string match RM_* $cell]} continue
+  lappend everyone [get_full_name $pin]
+}
+set reference [mean_arrival $everyone]
+set index 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} continue
+  set pins [registers_behind [[$inst findITerm GCLK] getNet]]
+  if {![llength $pins] || [overlaps $pins $chained]} continue
+  set count [expr {int(($reference - [mean_arrival $pins]) / 0.1 + 0.5)}]
+  if {$count <= 0} continue
+  set clock_pin [$inst findITerm CLK]
+  set box [$inst getBBox]
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] delaybuf_gate_$index]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_delay_gate_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm X] connect $net
+    incr index
+  }
+  utl::info FLW 938 "[$inst getName]: $count delay buffers ahead of [llength $pins] registers"
+}
+detailed_placement
+
 # sram clocks
 # The SRAMs' inputs ask up to 1.23 ns of hold at the slow corner, and their read paths
 # bind setup, so the SRAM clock pins lead the mean register by BVTX_SRAM_CLOCK_LEAD. Each
