@@ -215,26 +215,22 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 
 # early gated branches
-# A gate behind no chain whose registers are early on average gets sg13g2_buf_4 delay
-# buffers ahead of it, one for each buffer delay below the mean of all registers.
-estimate_parasitics -placement
-set everyone {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match *lgcp* $cell] || [string match RM_* $cell]} continue
-  lappend everyone [get_full_name $pin]
-}
-set reference [mean_arrival $everyone]
+# A gate behind no chain whose registers are early on average, against the mean of the
+# registers behind no chain, gets a sg13g2_buf_4 ahead of it, one a pass while it is
+# early by more than half a buffer delay.
 set index 0
-foreach inst [$block getInsts] {
-  if {![is_gate $inst]} continue
-  set pins [registers_behind [[$inst findITerm GCLK] getNet]]
-  if {![llength $pins] || [overlaps $pins $chained]} continue
-  set count [expr {int(($reference - [mean_arrival $pins]) / 0.1 + 0.5)}]
-  if {$count <= 0} continue
-  set clock_pin [$inst findITerm CLK]
-  set box [$inst getBBox]
-  for {set step 0} {$step < $count} {incr step} {
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set reference [mean_arrival $free]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    set pins [registers_behind [[$inst findITerm GCLK] getNet]]
+    if {![llength $pins] || [overlaps $pins $chained]} continue
+    set early [expr {$reference - [mean_arrival $pins]}]
+    if {$early < 0.06} continue
+    set clock_pin [$inst findITerm CLK]
+    set box [$inst getBBox]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] delaybuf_gate_$index]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
@@ -244,11 +240,13 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
     $clock_pin connect $net
     [$buffer findITerm X] connect $net
+    utl::info FLW 938 "pass $pass: [$inst getName] early by [format %.3f $early] ns, a delay buffer ahead"
     incr index
+    set added 1
   }
-  utl::info FLW 938 "[$inst getName]: $count delay buffers ahead of [llength $pins] registers"
+  detailed_placement
+  if {!$added} break
 }
-detailed_placement
 
 # sram clocks
 # The SRAMs' inputs ask up to 1.23 ns of hold at the slow corner, and their read paths
