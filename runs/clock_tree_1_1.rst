@@ -68,3 +68,62 @@ wire to the root, 0.25 ns in the root, 0.17 ns in a trunk buffer, 0.49 ns in
 ``u_decision_gate`` (0.41 ns of slew), two buffers of 0.35 ns to the bank gates, 0.20 ns
 in the bank gate and four levels of 0.77 ns under it. Moving the roots beside the pin
 (``flow/post_cts.tcl``) took the mean to 2.34 ns and the skew to 0.44 ns on T9's tree.
+
+The tree in the flow
+--------------------
+
+The flow builds the plan with ``CTS_ARGS`` in ``flow/config.mk`` and edits the builder's
+tree in ``flow/post_cts.tcl``, in this order:
+
+* Registers that the builder leaves on a trunk net get a ``sg13g2_buf_4`` leaf of their
+  own (42 of them, as in release 1.0, which gave them a ``sg13g2_buf_16``).
+* The root of the gates' tree moves beside the ``clk`` pin.
+* The builder's buffers between ``u_decision_gate`` and the four bank gates are removed
+  (three ``sg13g2_buf_16``), so that the decision gate drives the bank gates.
+* The builder's delay chains (runs of ``delaybuf_*`` cells) lose buffers from their head
+  while the registers behind a chain stay later, on average, than those behind no chain.
+  The chains are taken deepest first, one pass at a time, with the arrivals estimated
+  again after each pass.
+* A gate behind no chain whose registers are early on average against those behind no
+  chain gets a ``sg13g2_buf_4`` ahead of it, one a pass while it is early by more than
+  0.06 ns.
+* Each SRAM pair gets its branch buffer (``clkbuf_sram_*``), and the builder's
+  root-level nets get the ``clock_trunk`` rule of twice the width and spacing.
+
+Three versions of these edits ran at the tree stage of the flow, each as ``stage.py cts``
+on route-9's placed database, which the release run's placement reproduced byte for
+byte. They are measured by ``scripts/clock_groups.py`` with the placement estimate of the
+wires (clock wires as ``Metal4`` and ``Metal5``) after the stage's timing repair, at the
+slow corner.
+
+==============  =======  =========================================  ======  =====
+run             commit   edits                                      skew    mean
+                                                                    (ns)    (ns)
+==============  =======  =========================================  ======  =====
+tree-10a        4f0ced5  without the delay buffers ahead of gates   0.424   2.166
+tree-10b        40ba5cd  delay buffers counted from one estimate    0.568   2.257
+tree-11         1587101  delay buffers one a pass                   0.287   2.198
+==============  =======  =========================================  ======  =====
+
+In tree-10a the latest registers were the recentering unit's (2.376 ns), whose gate is
+behind no chain, and the earliest bank 3's (1.951 ns), so the chain trim could not close
+the gap. Tree-10b put three and four buffers ahead of banks 1 to 3 from one estimate,
+and they became the latest (2.640 ns). Tree-11 put one ahead of each bank gate.
+
+Tree-11 against release 1.0's tree stage (route-9), both measured the same way:
+
+=========================  =====  ==========  ==========  ==========  ==========
+group (``clk``, slow)      pins   mean,       mean,       skew,       skew,
+                                  route-9     tree-11     route-9     tree-11
+=========================  =====  ==========  ==========  ==========  ==========
+every register             5,088  2.834       2.198       0.578       0.287
+port registers             227    2.931       2.142       0.531       0.197
+SRAM clock pins            10     2.174       0.996       0.666       0.320
+ungated registers          2,232  2.970       2.153       0.230       0.157
+=========================  =====  ==========  ==========  ==========  ==========
+
+The SRAM clock pins lead the mean register by 1.07 to 1.39 ns at the slow corner and
+0.45 to 0.59 ns at the fast one. The stage inserted 376 hold buffers (6,140 um2) against
+route-9's 901 (14,713 um2) at the same stage. The estimated tree power at the peak
+workload is 9.94 mW and the block's 54.3 mW, against 21.35 and 65.8 mW for release 1.0's
+tree stage by the same estimate.
