@@ -63,10 +63,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # The buffers by level of the specification's clock tree: sg13g2_buf_16 at the root and the
 # H-tree's branch points, sg13g2_buf_8 between, sg13g2_buf_4 at the leaves of up to eight
 # clock pins (the kit's fanout limit). Repeaters follow from the wire estimate, with no
-# fixed distance, and no dummy loads balance the branches.
+# fixed distance, and no dummy loads balance the branches. The tree's nets keep the stock
+# rule: the routed ECO's detailed route could not connect trunk nets of twice the width
+# (DRT-0206 on the cone engines' root nets).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -buf_list "sg13g2_buf_4 sg13g2_buf_8" \
-  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BVTX_SRAM_CLOCK_LEAD = 1.0

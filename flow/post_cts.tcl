@@ -383,19 +383,6 @@ foreach branch $branches {
   }
 }
 
-# trunk rule
-# The builder gives its root-level nets twice the spacing at the minimum width. They get
-# twice the width as well, to halve the resistance of the long trunk wires.
-create_ndr -name clock_trunk \
-  -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4} \
-  -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
-
 # port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(BVTX_SDC)
