@@ -571,9 +571,10 @@ list. The latency target of 2.0 ns leaves 0.15 to 0.25 ns for detours.
 The tree's wires are estimated as ``Metal4`` and ``Metal5`` wires (0.66 ohm and 0.13 fF a
 micron at the typical corner, against 2.5 ohm and 0.14 fF for the stock estimate of lower
 layers), since the router puts long clock nets there. No repeater distance is forced,
-so the builder repeats a wire only where the estimate asks for it. The builder's
-root-level nets carry a non-default rule of twice the width and twice the spacing on
-``Metal2`` to ``Metal5``. The leaves' nets keep the stock rule.
+so the builder repeats a wire only where the estimate asks for it. The tree's nets keep
+the stock rule. A rule of twice the width and spacing on the trunk was planned, but the
+routed ECO's incremental detailed route could not connect those nets (run record *Clock
+tree of release 1.1*, section Routing).
 
 The builder places each clock gate at the centre of what it drives, and the cone engines,
 the recentering unit, the seed buffer, the register file and the cluster decision start

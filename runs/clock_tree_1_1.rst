@@ -127,3 +127,20 @@ The SRAM clock pins lead the mean register by 1.07 to 1.39 ns at the slow corner
 route-9's 901 (14,713 um2) at the same stage. The estimated tree power at the peak
 workload is 9.94 mW and the block's 54.3 mW, against 21.35 and 65.8 mW for release 1.0's
 tree stage by the same estimate.
+
+Routing
+-------
+
+The first release run, route-10, was ``make signoff`` from a clean clone of commit
+1587101 with an empty build folder (14 threads). Its placed and tree databases were byte
+for byte those of the tree-stage runs. Global routing had no overflow, and its repair
+left setup at +0.19 ns and hold at +0.03 ns. Detailed routing ended clean. The routed
+ECO's ``shift`` round buffered six SRAM pins and passed, but the incremental detailed
+route of the ``func`` round stopped with DRT-0206 ("checkConnectivity error"). Every
+net that it could not connect carried the ``clock_trunk`` rule of twice the width and
+spacing (``clknet_0_clk``, the root nets of the cone engines, the banks, the recentering
+unit, the seed buffer and the APB registers), each with pins "not visited". The full
+router had connected the same nets. The rule was taken out, together with the
+builder's own rule of twice the spacing (``-apply_ndr none``), so that the tree's nets
+route as release 1.0's ECO did (commit 5cd93a8). Route-11, the release run, is
+``make signoff`` from a clean clone of 5cd93a8 with an empty build folder.
