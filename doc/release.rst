@@ -1,5 +1,67 @@
-Beaumaris-VTX release 1.0
-=========================
+Beaumaris-VTX release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a clock tree designed from the floorplan, to the plan in
+*Beaumaris-VTX specification*, section Clock tree. Nothing else in the block changed: the
+RTL (frozen at 0d907cd), the testbench, the bench cases and the constraints are release
+1.0's, and the floorplan, grid and placement are byte for byte route-9's. The release
+commit is 5cd93a8, tagged ``v1.1``. ``make signoff`` from a clean checkout of it with an
+empty build folder built run route-11 and its sign-off run signoff-8.
+
+The first release run, route-10 from commit 1587101, stopped in the routed ECO (run
+record *Clock tree of release 1.1*, section Routing), and the trunk's routing rule that
+caused it was taken out for 5cd93a8. Route-11 and signoff-8 had not ended when this note
+was written, so the release is not yet signed off and the tag is not yet set.
+
+What changed
+~~~~~~~~~~~~
+
+* The tree builder is given a buffer list by level (``sg13g2_buf_16`` at the root and the
+  H-tree's branch points, ``sg13g2_buf_8`` between, ``sg13g2_buf_4`` at the leaves), no
+  forced repeater distance and no dummy loads, and estimates clock wires as ``Metal4``
+  and ``Metal5`` wires (``flow/config.mk``, ``flow/layer_rc.tcl``).
+* After the builder, ``flow/post_cts.tcl`` moves the root beside the ``clk`` pin, lets
+  the decision gate drive the bank gates, shortens the builder's delay chains and delays
+  early gated branches to balance the branches, and puts each SRAM pair on a branch
+  buffer of its own that leads the mean register by at least 1.0 ns.
+* ``scripts/clock_groups.py`` holds the tree to its skew and latency targets
+  (``--max-skew``, ``--max-mean``), and ``make signoff`` runs it as an own check. The
+  sign-off configuration has goals for the power, the clock tree's power and the skew.
+* ``make flow-pictures`` also draws the clock tree over the floorplan
+  (``scripts/clock_tree_picture.tcl`` and ``.py``, ``doc/images/clock_tree.png``).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the tree stage, on placement estimates at the slow corner (runs route-9 and
+tree-11, measured alike by ``scripts/clock_groups.py``):
+
+===============================  ==============  ==============
+figure                           release 1.0     release 1.1
+===============================  ==============  ==============
+skew over every ``clk`` register  0.578 ns        0.287 ns
+mean ``clk`` latency             2.834 ns        2.198 ns
+SRAM clock pins' lead            0.66 ns spread  1.07 to 1.39 ns
+hold buffers after the stage     901             376
+tree power (estimate)            21.35 mW        9.94 mW
+block power (estimate)           65.8 mW         54.3 mW
+===============================  ==============  ==============
+
+The routed figures of route-11 and signoff-8 follow when they have ended.
+
+What stayed open
+~~~~~~~~~~~~~~~~
+
+* The mean latency target of 2.0 ns is missed (2.198 ns at the tree stage), after three
+  attempts listed in ``signoff/pending``.
+* The planned rule of twice the width and spacing on the trunk is not in the flow, since
+  the routed ECO could not connect such nets.
+
+Release 1.0
+-----------
 
 Release 1.0 is the routed Beaumaris-VTX block of run route-9, signed off. It was built by
 ``make signoff`` from a clean checkout of commit fc22436 with an empty build folder, and
@@ -14,7 +76,7 @@ release commit found every stage's inputs unchanged against route-9's results. A
 still open, was renamed ``v1.0-open``.
 
 Contents
---------
+~~~~~~~~
 
 The release is rebuilt from the repository with ``make signoff`` (the database, GDS and
 sign-off) and ``make views`` (the hand-off views). No built file is kept in the
@@ -40,7 +102,7 @@ stand-alone constraint files to 0.0 ps, and the models in a top to 4.2 ps (slow)
 notes*, section Read-back).
 
 Figures
--------
+~~~~~~~
 
 From signoff-7 unless a row says otherwise; the README's table names the run of each.
 
@@ -58,7 +120,7 @@ cell area, die                         742,690 um2; 2,286.72 x 1,175.58 um
 =====================================  ================================================
 
 Changes since the RTL freeze
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL, the testbench and the constraints are unchanged since 0d907cd. The changes are
 in the flow, the sign-off configuration and the hand-off scripts:
@@ -79,7 +141,7 @@ in the flow, the sign-off configuration and the hand-off scripts:
   corner a session, and read back with allowances that the block's own timing gives.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The clock tree's skew over every register is 0.68 ns at the slow corner by the flow's
   measurement, within no budget but the port registers' 0.5 ns, which it meets.
