@@ -269,6 +269,39 @@ remove or replace some of them, so the log's sums are not used here.
      - 742,690
      - 1,034 (16,885 um2)
      - :doc:`route_9`
+   * - tree-10a, tree-10b, tree-11
+     - 4f0ced5, 40ba5cd, 1587101
+     - clock tree on route-9's placement
+     - +0.36 (before repair)
+     - 0
+     - +0.10 (tree-11)
+     - not run
+     - not run
+     - not kept
+     - 376 (6,140 um2) at tree-11's tree stage
+     - :doc:`clock_tree_1_1`
+   * - route-10
+     - 1587101, ``make signoff`` from an empty build folder
+     - routed ECO, stopped (DRT-0206)
+     - +0.19 (global route)
+     - 0
+     - +0.03 (global route)
+     - 0
+     - router 0 before the ECO
+     - not kept
+     - not counted
+     - :doc:`clock_tree_1_1`
+   * - route-11
+     - 5cd93a8, ``make signoff`` from an empty build folder
+     - running
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - :doc:`clock_tree_1_1`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
@@ -305,6 +338,7 @@ IR drop                      :doc:`power_peak`       met, never failed
 ===========================  ======================  =====================================
 
 Other records: :doc:`clock_tree` (latency, skew and hold buffers by group),
+:doc:`clock_tree_1_1` (the clock tree of release 1.1, its tries and its runs),
 :doc:`correlation` (the flow's timing against sign-off's on route-9),
 :doc:`placement_guides` (attempts to place the cluster decision in a box of its own) and
 :doc:`route_8` (the closure runs route-7 and route-8) and :doc:`route_9` (the signed-off
