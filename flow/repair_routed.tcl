@@ -93,6 +93,7 @@ proc buffer_sram_pins {} {
   with_output_to_variable checks {report_check_types -max_slew -max_capacitance -violators}
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set count 0
+  set index 0
   foreach line [split $checks "\n"] {
     if {![regexp {^(\S+)/(A_\S+)\s.*\(VIOLATED\)} $line -> owner terminal]} continue
     if {![info exists macros($owner)] || [info exists done($owner/$terminal)]} continue
@@ -109,10 +110,14 @@ proc buffer_sram_pins {} {
     } else {
       set y [expr {[$edge yMax] + $offset}]
     }
-    set buffer [odb::dbInst_create $block $master sram_buffer_$count]
+    # names of an earlier round or mode stay taken
+    while {[$block findInst sram_buffer_$index] ne "NULL" || [$block findNet sram_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master sram_buffer_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block sram_net_$count]
+    set branch [odb::dbNet_create $block sram_net_$index]
     if {[$pin isOutputSignal]} {
       foreach load [$net getITerms] {
         if {$load ne $pin} {
@@ -128,7 +133,7 @@ proc buffer_sram_pins {} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $branch
     }
-    utl::info FLW 943 "$owner/$terminal buffered by sram_buffer_$count"
+    utl::info FLW 943 "$owner/$terminal buffered by sram_buffer_$index"
     incr count
   }
   utl::info FLW 944 "$count SRAM pins buffered"
