@@ -7,14 +7,16 @@ Release 1.1
 Release 1.1 is release 1.0 with a clock tree designed from the floorplan, to the plan in
 *Beaumaris-VTX specification*, section Clock tree. Nothing else in the block changed: the
 RTL (frozen at 0d907cd), the testbench, the bench cases and the constraints are release
-1.0's, and the floorplan, grid and placement are byte for byte route-9's. The release
-commit is 5cd93a8, tagged ``v1.1``. ``make signoff`` from a clean checkout of it with an
-empty build folder built run route-11 and its sign-off run signoff-8.
+1.0's, and the floorplan, grid and placement are byte for byte route-9's. Its release run,
+route-11, was ``make signoff`` from a clean checkout of commit 5cd93a8 with an empty
+build folder. It stopped in the routed ECO and was resumed from that step at 08592d5, in
+the same build folder, with its sign-off run signoff-8.
 
 The first release run, route-10 from commit 1587101, stopped in the routed ECO (run
 record *Clock tree of release 1.1*, section Routing), and the trunk's routing rule that
-caused it was taken out for 5cd93a8. Route-11 and signoff-8 had not ended when this note
-was written, so the release is not yet signed off and the tag is not yet set.
+caused it was taken out for 5cd93a8. Route-11 is therefore not a clean
+run of one commit, and release 1.1 is not tagged. Route-11 and signoff-8 had not ended
+when this note was written.
 
 What changed
 ~~~~~~~~~~~~

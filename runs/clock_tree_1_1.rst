@@ -144,3 +144,16 @@ router had connected the same nets. The rule was taken out, together with the
 builder's own rule of twice the spacing (``-apply_ndr none``), so that the tree's nets
 route as release 1.0's ECO did (commit 5cd93a8). Route-11, the release run, is
 ``make signoff`` from a clean clone of 5cd93a8 with an empty build folder.
+
+Route-11 passed the ECO's ``shift`` rounds and the first ``func`` round (setup +0.52 ns,
+hold +0.04 ns on the extracted wires after it), and then stopped in the second ``func``
+round, 77 minutes into the run: one capacitance miss at an SRAM pin was left, and the
+buffer that the ECO creates for such a pin took the name ``sram_buffer_0``, which the
+``shift`` round had already given (``invalid command name "NULL"``). Release 1.0 had
+never buffered an SRAM pin in that round. Commit 08592d5 gives each such buffer the first
+free name. It changes nothing that an earlier step does, so route-11 was resumed in the
+same build folder at 08592d5 from the database that the first ``func`` round had written:
+the ``func`` ECO step again, the rest of the routing stage, the final stage and the
+sign-off with the own checks (``scripts/signoff_all.sh``), in that order. Route-11 is
+therefore not a clean run of one commit, and the release bar of a ``make signoff`` from
+a clean checkout of the release commit is not met by it.

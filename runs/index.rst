@@ -292,7 +292,8 @@ remove or replace some of them, so the log's sums are not used here.
      - not counted
      - :doc:`clock_tree_1_1`
    * - route-11
-     - 5cd93a8, ``make signoff`` from an empty build folder
+     - 5cd93a8, ``make signoff`` from an empty build folder, resumed at 08592d5 after the
+       routed ECO stopped
      - running
      - not yet
      - not yet
