@@ -196,9 +196,13 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set step [expr {$step > 0.05 ? $step : 0.1}]
     set count [expr {min([llength $cells], int(([mean_arrival $pins] - $reference) / $step + 0.5))}]
     if {$count <= 0} continue
+    set removed 0
     foreach inst [lrange $cells 0 [expr {$count - 1}]] {
       set input [[$inst findITerm A] getNet]
       set output [[$inst findITerm X] getNet]
+      # the kit's fanout limit of 8 holds on the joined net
+      if {[llength [clock_loads $input]] - 1 + [llength [clock_loads $output]] > 8} break
+      incr removed
       foreach load [clock_loads $output] {
         $load disconnect
         $load connect $input
@@ -206,7 +210,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
     }
-    utl::info FLW 937 "pass $pass: $count of [llength $cells] buffers off the chain ahead of [llength $pins] registers"
+    if {!$removed} continue
+    utl::info FLW 937 "pass $pass: $removed of [llength $cells] buffers off the chain ahead of [llength $pins] registers"
     lappend trimmed {*}$pins
     set trimmed [lsort -unique $trimmed]
     set changed 1
