@@ -157,3 +157,41 @@ the ``func`` ECO step again, the rest of the routing stage, the final stage and 
 sign-off with the own checks (``scripts/signoff_all.sh``), in that order. Route-11 is
 therefore not a clean run of one commit, and the release bar of a ``make signoff`` from
 a clean checkout of the release commit is not met by it.
+
+Routed, before and after
+------------------------
+
+Route-9 (release 1.0) and route-11 measured alike on their routed databases by
+``scripts/clock_groups.py DB --corner slow typ fast --extract FOLDER``, in ``func``, with
+the tree's cells counted by ``scripts/clock_tree_picture.tcl``:
+
+=====================================  ====================  ====================
+figure (``clk``)                       route-9               route-11
+=====================================  ====================  ====================
+skew over every register, slow         0.676 ns              0.492 ns
+mean latency, slow                     2.937 ns              2.486 ns
+skew, typical and fast                 0.442 and 0.328 ns    0.342 and 0.223 ns
+port registers' skew, slow             0.537 ns              0.403 ns
+SRAM clock pins' lead, slow            0.37 to 1.11 ns       1.23 to 1.52 ns
+SRAM clock pins' lead, fast            0.16 to 0.49 ns       0.50 to 0.61 ns
+worst clock pin slew, slow and typical 0.129 and 0.102 ns    0.167 and 0.105 ns
+tree cells, ``clk`` branch             1,385 buf_16, 59      229 buf_16, 112
+                                       buf_8, 293 inverters  buf_8, 771 buf_4
+                                       (dummy loads)
+tree wire, ``clk``                     216,803 um            204,357 um
+hold buffers                           1,034 (16,885 um2)    548 (8,949 um2)
+=====================================  ====================  ====================
+
+Routing took the latency up by 0.29 ns and the skew by 0.21 ns from the tree stage's
+estimate (2.198 and 0.287 ns). The clock wires were estimated as ``Metal4`` and
+``Metal5``, but without a rule of their own the router kept many tree nets on the lower
+layers. The latest registers are the cluster decision's banks (up to 2.768 ns, behind two
+gates), the earliest the ungated read registers of layer 3's SRAM pair (2.276 ns), so the
+skew target of 0.40 ns is missed, and the latency target of 2.0 ns as well.
+
+Three ``clk`` tree nets of route-11 carry 16 loads (``clknet_0_g_layer[1].cone_clk``,
+``clknet_0_g_layer[3].cone_clk`` and ``clknet_0_u_apb_regs/applied_clk``), over the
+kit's fanout limit of 8: the chain trim removed the only buffer of a chain between two
+branch levels and joined its loads to the net before. Commit c7fc569 stops a trim where
+the joined net would pass 8 loads. That commit was run only at the tree stage (run
+tree-12), not routed.
