@@ -40,6 +40,48 @@ foreach sink $trunk_sinks {
   incr count
 }
 
+# fanout
+# Without a repeater distance the builder left three branch nets with 16 loads, over the
+# kit's limit of 8. Each such net's loads are split by x into halves, and each half gets
+# a sg13g2_buf_8 of its own, so that both halves keep the same depth.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend loads [list $pin $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 1 $loads]
+  set half [expr {[llength $loads] / 2}]
+  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      set sx [expr {$sx + [lindex $load 1]}]
+      set sy [expr {$sy + [lindex $load 2]}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_split_$split]
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clknet_split_$split]
+    $branch setSigType CLOCK
+    foreach load $group {
+      set pin [lindex $load 0]
+      $pin disconnect
+      $pin connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr split
+  }
+  utl::info FLW 939 "[$net getName]: [llength $loads] loads split over two buffers"
+}
+detailed_placement
+
 # roots at the pin
 # The builder puts the roots of the gates' tree and of the register tree at the centre of
 # their sinks, so the pin's driver (sg13g2_buf_4 by the port limits) drove 1,100 um of
