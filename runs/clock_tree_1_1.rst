@@ -191,7 +191,11 @@ skew target of 0.40 ns is missed, and the latency target of 2.0 ns as well.
 
 Three ``clk`` tree nets of route-11 carry 16 loads (``clknet_0_g_layer[1].cone_clk``,
 ``clknet_0_g_layer[3].cone_clk`` and ``clknet_0_u_apb_regs/applied_clk``), over the
-kit's fanout limit of 8: the chain trim removed the only buffer of a chain between two
-branch levels and joined its loads to the net before. Commit c7fc569 stops a trim where
-the joined net would pass 8 loads. That commit was run only at the tree stage (run
-tree-12), not routed.
+kit's fanout limit of 8. The builder left them so: the tree try T5, the first without a
+forced repeater distance, already had them, and release 1.0's tree had none. Commit
+7fbdb0c splits each tree net over 8 loads into two halves on a ``sg13g2_buf_8`` each, at
+the head of ``flow/post_cts.tcl``, so that the balancing after it sees the split. Its
+tree stage (run tree-12, on route-9's placement) has no clock net over 8 loads, 0.288 ns
+of skew and a mean of 2.212 ns at the slow corner. Tree-12 was not routed. Commit
+c7fc569 before it also keeps the chain trim from joining nets past 8 loads, which had
+not happened.
