@@ -4,31 +4,32 @@ Beaumaris-VTX release notes
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with a clock tree designed from the floorplan, to the plan in
-*Beaumaris-VTX specification*, section Clock tree. Nothing else in the block changed: the
-RTL (frozen at 0d907cd), the testbench, the bench cases and the constraints are release
-1.0's, and the floorplan, grid and placement are byte for byte route-9's. Its release run,
-route-11, was ``make signoff`` from a clean checkout of commit 5cd93a8 with an empty
-build folder. It stopped in the routed ECO and was resumed from that step at 08592d5, in
-the same build folder, with its sign-off run signoff-8.
-
-The first release run, route-10 from commit 1587101, stopped in the routed ECO (run
-record *Clock tree of release 1.1*, section Routing), and the trunk's routing rule that
-caused it was taken out for 5cd93a8. Route-11 is therefore not a clean
-run of one commit, and release 1.1 is not tagged. Route-11 and signoff-8 had not ended
-when this note was written.
+Release 1.1 was to be release 1.0 with a clock tree designed from the floorplan, to the
+plan in *Beaumaris-VTX specification*, section Clock tree. Nothing else in the block
+changed: the RTL (frozen at 0d907cd), the testbench, the bench cases and the constraints
+are release 1.0's, and the floorplan, grid and placement are byte for byte route-9's. It
+is not released. Its first release run, route-10 (``make signoff`` from a clean checkout
+of 1587101), stopped in the routed ECO on the trunk's routing rule, which was then taken
+out. The second, route-11 (from a clean checkout of 5cd93a8), stopped in the routed ECO
+on a buffer name and was resumed at 08592d5 in its build folder, so it is not a clean
+run of one commit. Its sign-off run, signoff-8, reads ``SIGNOFF FAIL`` (26 checks passed; failed: electrical, goals). No tag ``v1.1`` is set,
+and ``signoff run --release`` was not run: it needs ``runs/signoff.csv`` from a
+``--record`` run first, and refused to run with ``--record`` (run record *Clock tree of
+release 1.1*, section Routing).
 
 What changed
 ~~~~~~~~~~~~
 
 * The tree builder is given a buffer list by level (``sg13g2_buf_16`` at the root and the
   H-tree's branch points, ``sg13g2_buf_8`` between, ``sg13g2_buf_4`` at the leaves), no
-  forced repeater distance and no dummy loads, and estimates clock wires as ``Metal4``
-  and ``Metal5`` wires (``flow/config.mk``, ``flow/layer_rc.tcl``).
+  forced repeater distance, no dummy loads and no routing rule, and estimates clock
+  wires as ``Metal4`` and ``Metal5`` wires (``flow/config.mk``, ``flow/layer_rc.tcl``).
 * After the builder, ``flow/post_cts.tcl`` moves the root beside the ``clk`` pin, lets
   the decision gate drive the bank gates, shortens the builder's delay chains and delays
   early gated branches to balance the branches, and puts each SRAM pair on a branch
-  buffer of its own that leads the mean register by at least 1.0 ns.
+  buffer of its own that leads the mean register by at least 1.0 ns. Since route-11 it
+  also splits a tree net over the fanout limit into two halves (7fbdb0c, not routed).
+* The routed ECO gives an SRAM pin buffer the first free name (08592d5).
 * ``scripts/clock_groups.py`` holds the tree to its skew and latency targets
   (``--max-skew``, ``--max-mean``), and ``make signoff`` runs it as an own check. The
   sign-off configuration has goals for the power, the clock tree's power and the skew.
@@ -38,29 +39,40 @@ What changed
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the tree stage, on placement estimates at the slow corner (runs route-9 and
-tree-11, measured alike by ``scripts/clock_groups.py``):
+Release 1.0 from route-9 and signoff-7, release 1.1 from route-11 and signoff-8. Skew and
+latency are ``scripts/clock_groups.py``'s on each routed database with extracted wires,
+at the slow corner.
 
-===============================  ==============  ==============
-figure                           release 1.0     release 1.1
-===============================  ==============  ==============
-skew over every ``clk`` register  0.578 ns        0.287 ns
-mean ``clk`` latency             2.834 ns        2.198 ns
-SRAM clock pins' lead            0.66 ns spread  1.07 to 1.39 ns
-hold buffers after the stage     901             376
-tree power (estimate)            21.35 mW        9.94 mW
-block power (estimate)           65.8 mW         54.3 mW
-===============================  ==============  ==============
-
-The routed figures of route-11 and signoff-8 follow when they have ended.
+===================================  ====================  ====================
+figure                               release 1.0           release 1.1 (route-11)
+===================================  ====================  ====================
+power over the peak workload         66.0 mW               54.5 mW (goal 56.0)
+clock tree's power                   21.49 mW              10.27 mW (goal 12.0)
+``clk`` skew over every register     0.676 ns              0.492 ns (target 0.40)
+``clk`` skew by sign-off             0.644 ns              0.469 ns
+mean ``clk`` latency                 2.937 ns              2.486 ns (target 2.0)
+tree buffers (``clk`` branch)        1,385 buf_16 and 352  229 buf_16, 112 buf_8,
+                                     others                771 buf_4
+hold buffers                         1,034 (16,885 um2)    548 (8,949 um2)
+setup, hold by sign-off              +0.253, +0.030 ns     +0.519, +0.039 ns
+static drop at 1.25 times (VDD)      0.449%                0.342%
+===================================  ====================  ====================
 
 What stayed open
 ~~~~~~~~~~~~~~~~
 
-* The mean latency target of 2.0 ns is missed (2.198 ns at the tree stage), after three
-  attempts listed in ``signoff/pending``.
-* The planned rule of twice the width and spacing on the trunk is not in the flow, since
-  the routed ECO could not connect such nets.
+* Signoff-8 fails its electrical check on three ``clk`` tree nets of 16 loads against
+  the fanout limit of 8, and on one SRAM output (``g_layer[4].u_map/u_sram1``
+  ``A_DOUT[16]``, 64.93 fF against 64 fF), and its goals check on the skew (0.469 ns
+  against 0.40 ns). The power goals are met. The builder left them; 7fbdb0c splits them, which
+  was run at the tree stage only (tree-12).
+* The skew target of 0.40 ns (0.492 ns) and the mean latency target of 2.0 ns
+  (2.486 ns) are missed on the routed block. The tree stage estimated 0.287 and
+  2.198 ns; routing without a rule of its own left much of the tree on the lower layers.
+  The latency target is in ``signoff/pending`` with its three attempts.
+* There is no clean ``make signoff`` run of one release commit, no tag and no run with
+  the release bars. ``make views`` on route-11 had not finished when this was written, and the
+  integration notes still describe release 1.0.
 
 Release 1.0
 -----------

@@ -199,3 +199,29 @@ tree stage (run tree-12, on route-9's placement) has no clock net over 8 loads, 
 of skew and a mean of 2.212 ns at the slow corner. Tree-12 was not routed. Commit
 c7fc569 before it also keeps the chain trim from joining nets past 8 loads, which had
 not happened.
+
+Sign-off with the release bars was started beside signoff-8 on route-11's database as
+``signoff run --record --release`` and refused at once ("CI and releases compare figures
+with the record; write it in a run of your own"). A run with ``--release`` alone needs
+``runs/signoff.csv`` from signoff-8 first, and there was no time left for it.
+
+Sign-off run signoff-8
+----------------------
+
+Signoff-8 ran in route-11's ``make signoff`` (``scripts/signoff_all.sh``, 14 jobs) on
+the database of the resumed run and reads ``SIGNOFF FAIL``, 26 checks passed and two
+failed:
+
+* electrical: ``clkbuf_0_g_layer[1].cone_clk``, ``clkbuf_0_g_layer[3].cone_clk`` and
+  ``clkbuf_0_u_apb_regs/applied_clk`` drive 16 loads against 8 at every corner and in
+  both modes, and ``g_layer[4].u_map/u_sram1/u_macro/A_DOUT[16]`` drives 64.93 fF against
+  64 fF at the slow corner.
+* goals: ``clock_skew_ns`` 0.469 against 0.40. The power goals passed: 54.54 mW against
+  56.0 and 10.27 mW in the clock tree against 12.0.
+
+Setup is +0.519 ns and hold +0.039 ns (fast), DRC 0, LVS clean, static drop 0.274% of
+the supply at the workload (0.342% at 1.25 times), cell area 691,742 um2 against
+742,690. The project's own checks in the same run: four-state, scan flush, current
+density, clock figures and floorplan passed; the clock tree targets failed (0.492 and
+2.486 ns). ``runs/signoff.csv`` was written by the run in its own checkout and is not
+committed, since it would replace release 1.0's signed-off figures.

@@ -294,14 +294,25 @@ remove or replace some of them, so the log's sums are not used here.
    * - route-11
      - 5cd93a8, ``make signoff`` from an empty build folder, resumed at 08592d5 after the
        routed ECO stopped
-     - running
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - GDS
+     - +0.52 (flow, extracted)
+     - 0
+     - +0.04 (flow)
+     - 0
+     - router 0
+     - see signoff-8
+     - 548 (8,949 um2)
+     - :doc:`clock_tree_1_1`
+   * - signoff-8 (route-11)
+     - 08592d5
+     - sign-off, FAIL (electrical, goals)
+     - +0.519
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 691,742
+     - 548 (8,949 um2)
      - :doc:`clock_tree_1_1`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
