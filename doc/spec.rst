@@ -593,6 +593,17 @@ lead trades that setup for the SRAMs' input hold and gives the read data the sam
 to reach its registers. The lead shrinks with the tree's delay at the fast corner, to
 about half, and the flow's hold repair at both corners covers what it leaves.
 
+Routing spreads the arrivals that the tree stage balanced on estimates: in route-11 the
+skew grew from 0.29 ns at the tree stage to 0.49 ns on the extracted wires, mostly where a
+clock gate, the kit's one weak size, drives a long net. The routed ECO's functional round
+therefore sizes the tree's buffers on the extracted wires before any other repair, one
+buffer a step, each step the one that most lowers the skew over every ``clk`` register,
+among the buffers ahead of the five latest and the five earliest registers, until the
+skew is at most ``BVTX_ROUTED_SKEW_TARGET`` (0.30 ns) or no step helps. A buffer ahead of
+an SRAM clock pin keeps its size, and a step that brings a pin over its slew or
+capacitance limit is taken back. The functional round runs before the ``shift`` round, so
+that the hold repairs of both modes see the final clock.
+
 The targets of the tree at the slow corner are a mean latency of at most 2.0 ns and a
 skew of at most 0.40 ns over every ``clk`` register, by ``scripts/clock_groups.py`` and
 by sign-off's clock check. Over the peak workload at the typical corner the clock tree may

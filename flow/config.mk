@@ -89,6 +89,10 @@ export BVTX_SHIFT_HOLD_MARGIN = 0.1
 # ECO itself routes again.
 export BVTX_ROUTED_SETUP_MARGIN = 0.03
 export BVTX_ROUTED_HOLD_MARGIN = 0.03
+# The clock tree's buffers are sized on the routed wires until the skew over every clk
+# register is at most this at the slow corner (flow/clock_skew_eco.tcl); the release
+# target is 0.40 ns, and the rest covers the nets routed again and sign-off's reading.
+export BVTX_ROUTED_SKEW_TARGET = 0.30
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -83,6 +83,31 @@ proc snapshot {} {
 # stayed at up to 80 fF against 64 after every round. Each SRAM pin that the extracted
 # wires leave over its capacitance or slew limit gets a buffer of its own, 12 um off the
 # macro's pin edge, that takes the rest of the net.
+#
+# Outputs within 5% of the SRAM's Liberty limit of 64 fF count as well: route-11 left
+# g_layer[4].u_map/u_sram1/u_macro/A_DOUT[16] at 64.93 fF, which report_check_types
+# showed as the worst pin but did not list among the violators, so neither round saw it.
+set ::sram_cap_limit 60.8e-15
+proc sram_outputs_near_limit {} {
+  set found {}
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"] \
+    -filter "direction == output"]
+  if {[llength $pins] != 320} {
+    utl::error FLW 947 "[llength $pins] SRAM outputs found, 320 expected"
+  }
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach name [get_scenes] {
+      if {[$net capacitance [sta::find_scene $name] max] >= $::sram_cap_limit} {
+        lappend found [get_full_name $pin]
+        break
+      }
+    }
+  }
+  return $found
+}
+
 proc buffer_sram_pins {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -94,7 +119,11 @@ proc buffer_sram_pins {} {
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set count 0
   set index 0
-  foreach line [split $checks "\n"] {
+  set lines [split $checks "\n"]
+  foreach pin [sram_outputs_near_limit] {
+    lappend lines "$pin near (VIOLATED)"
+  }
+  foreach line $lines {
     if {![regexp {^(\S+)/(A_\S+)\s.*\(VIOLATED\)} $line -> owner terminal]} continue
     if {![info exists macros($owner)] || [info exists done($owner/$terminal)]} continue
     set done($owner/$terminal) 1
@@ -194,8 +223,14 @@ proc slew_drivers {names} {
 # Removing a buffer would join two routed nets, so repair only adds and resizes. The
 # SRAM outputs and enables are held to their own Liberty limits here as well.
 source $::env(BVTX_ROOT)/flow/routing_layers.tcl
+source $::env(BVTX_ROOT)/flow/clock_skew_eco.tcl
 snapshot
 global_route -start_incremental
+# The clock tree's skew is repaired in the functional round, which runs first, so that
+# the repairs of both modes see the clock as it will stay.
+if {$::env(BVTX_MODE) eq "func"} {
+  balance_clock_tree $::env(BVTX_ROUTED_SKEW_TARGET) 60
+}
 size_slew_drivers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
@@ -213,8 +248,9 @@ write_db $database
 read_extracted $database
 report_worst_slack -max
 report_worst_slack -min
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 942 "$electrical slew and capacitance violations after round 1"
+set near [llength [sram_outputs_near_limit]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $near}]
+utl::info FLW 942 "$electrical slew and capacitance violations after round 1, $near of them SRAM outputs near their limit"
 if {$electrical} {
   snapshot
   global_route -start_incremental

@@ -58,11 +58,11 @@ STAGES = {
         ["grt", "route"],
         ["do-5_1_grt", ("repair_mode.tcl", "shift", "5_1_grt.odb"),
          ("repair_mode.tcl", "func", "5_1_grt.odb"), "do-5_2_route",
-         ("repair_routed.tcl", "shift", "5_2_route.odb"), ("repair_routed.tcl", "func", "5_2_route.odb"),
+         ("repair_routed.tcl", "func", "5_2_route.odb"), ("repair_routed.tcl", "shift", "5_2_route.odb"),
          "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
         ["4_cts.odb", "4_cts.sdc"],
         ["5_route.odb", "5_route.sdc"],
-        ["routing_layers.tcl", "post_grt.tcl", "repair_mode.tcl", "repair_routed.tcl", "extract.tcl",
+        ["routing_layers.tcl", "post_grt.tcl", "repair_mode.tcl", "repair_routed.tcl", "clock_skew_eco.tcl", "extract.tcl",
          "supply_connect.tcl", "layer_rc.tcl"],
     ),
     "final": (
@@ -87,6 +87,7 @@ OWN_SETTINGS = {
     "BVTX_SHIFT_HOLD_MARGIN": ["cts", "grt"],
     "BVTX_ROUTED_SETUP_MARGIN": ["route"],
     "BVTX_ROUTED_HOLD_MARGIN": ["route"],
+    "BVTX_ROUTED_SKEW_TARGET": ["route"],
     "BVTX_SRAM_CLOCK_LEAD": ["cts"],
 }
 

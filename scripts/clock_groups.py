@@ -195,8 +195,15 @@ if {$::env(CLOCK_GROUPS_TIMING) eq "0"} {
 # arrivals
 if {$::env(CLOCK_GROUPS_SPEF) ne ""} {
   read_spef $::env(CLOCK_GROUPS_SPEF)
+  emit PARASITICS spef
+} elseif {[grt::have_routes]} {
+  # a globally routed database: its wires on the layers that the router gave them
+  source $::env(BVTX_ROOT)/flow/routing_layers.tcl
+  estimate_parasitics -global_routing
+  emit PARASITICS global_routing
 } else {
   estimate_parasitics -placement
+  emit PARASITICS placement
 }
 
 # registers on port paths; resets, scan enable and test mode reach every register
@@ -248,7 +255,7 @@ def run_openroad(database, mode, corner, spef, edit, timing, threads):
     wire = script[:-4] + "_wire.csv"
     environment = dict(os.environ, BVTX_ROOT=str(ROOT), PLATFORM_DIR=str(PLATFORM_DIR),
                        CLOCK_GROUPS_LIBS=" ".join(str(path) for path in CORNERS[corner]),
-                       CLOCK_GROUPS_DB=str(database), CLOCK_GROUPS_MODE=mode,
+                       CLOCK_GROUPS_DB=str(database), CLOCK_GROUPS_MODE=mode, BVTX_RC_CORNER=corner,
                        CLOCK_GROUPS_SPEF=str(spef or ""), CLOCK_GROUPS_EDIT=str(edit or ""),
                        CLOCK_GROUPS_TIMING="1" if timing else "0", CLOCK_GROUPS_WIRE=wire)
     try:
@@ -280,7 +287,7 @@ def run_openroad(database, mode, corner, spef, edit, timing, threads):
 
 def parse(text, corner):
     data = {"die": None, "nets": {}, "cells": {}, "sinks": [], "wire": {}, "buffers": [],
-            "port_cells": set(), "registers": set(), "arrivals": {}}
+            "port_cells": set(), "registers": set(), "arrivals": {}, "parasitics": None}
     for line in text.splitlines():
         if line.startswith("[ERROR") or line.startswith("[WARNING STA-0361]"):
             fail(f"openroad at the {corner} corner: {line}")
@@ -313,6 +320,8 @@ def parse(text, corner):
                     "name": clean(name), "master": master, "area": float(area), "x": float(x), "y": float(y),
                     "driver": clean(driver),
                     "loads": [tuple(clean(item).rsplit(":", 1)) for item in loads.split(",") if item]})
+            elif tag == "PARASITICS":
+                data["parasitics"] = fields[1]
             elif tag == "PORTREG":
                 data["port_cells"].add(clean(fields[1]))
             elif tag == "REGISTER":
@@ -344,6 +353,8 @@ def check_tree(data, timing):
     if missing:
         fail(f"{len(missing)} register clock pins are not reached from a clock port, "
              f"such as {', '.join(missing[:5])}")
+    if timing and data["parasitics"] is None:
+        fail("openroad did not say which parasitics it timed with")
     if timing:
         clocked = {pin for _, pin in data["arrivals"]}
         unclocked = sorted(data["registers"] - clocked)
@@ -639,8 +650,10 @@ def main():
         lines.append(f"edited first by {arguments.edit}")
     if timing:
         for corner in arguments.corner:
+            estimate = {"global_routing": "global-routing estimates of the parasitics",
+                        "placement": "placement estimates of the parasitics"}
             lines.append(f"{corner} corner: " + (f"parasitics {parasitics[corner]}" if parasitics[corner]
-                                                 else "placement estimates of the parasitics"))
+                                                 else estimate[runs[corner]["parasitics"]]))
     else:
         lines.append("no timing run (--hold-only): latency and skew not measured")
     lines.append("")

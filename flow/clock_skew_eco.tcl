@@ -1,0 +1,158 @@
+# Clock skew of the routed tree, on the extracted wires
+#
+# The tree is balanced at the tree stage on placement estimates of its wires. Routing
+# moved the registers' clock arrivals apart: route-11 had 0.49 ns of skew over every clk
+# register at the slow corner, against 0.29 ns estimated at the tree stage, its latest
+# registers behind the cluster decision's bank gates and its earliest on ungated leaves.
+# Here the tree's buffers are sized one step a pass on the parasitics of the routed wires,
+# against a window of the target's width centred on the spread: down where all of the
+# registers behind a buffer are early, up where its late registers are late and none is
+# early, the buffer nearest the root first, so that one change moves a whole branch.
+# Buffers ahead of an SRAM clock pin keep their size, and with it the SRAMs' planned lead. A size that brings a pin of its nets over a slew or capacitance limit is taken
+# back. The caller
+# routes the changed nets again.
+#
+# balance_clock_tree TARGET PASSES: returns the number of tree buffers resized
+
+set ::skew_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# the clock cells from a clock pin up to the port, nearest the root first
+proc skew_ancestors {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set chain [linsert $chain 0 $inst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A0]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# clk register clock pins without the clock gates and SRAMs, the buffers ahead of each,
+# and the buffers ahead of an SRAM clock pin
+proc skew_tree {pins_name behind_name frozen_name} {
+  upvar $pins_name pins $behind_name behind $frozen_name frozen
+  set pins {}
+  array unset behind
+  array unset frozen
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match *lgcp* $master]} continue
+    set ancestors [skew_ancestors [sta::sta_to_db_pin $pin]]
+    if {[string match RM_* $master]} {
+      foreach inst $ancestors {
+        set frozen($inst) 1
+      }
+      continue
+    }
+    lappend pins $pin
+    foreach inst $ancestors {
+      if {[lsearch -exact $::skew_sizes [[$inst getMaster] getName]] >= 0} {
+        lappend behind($inst) $pin
+      }
+    }
+  }
+}
+
+proc clock_skew_figures {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  list $low $high
+}
+
+# skew over the pins, with the pins near either end as a tie-break, so that a step that
+# moves a whole late or early group counts before the last pin of it moves
+proc skew_cost {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set tail 0.0
+  foreach value $values {
+    if {$value > $high - 0.05} {
+      set tail [expr {$tail + $value - ($high - 0.05)}]
+    } elseif {$value < $low + 0.05} {
+      set tail [expr {$tail + ($low + 0.05) - $value}]
+    }
+  }
+  list [expr {$high - $low + 0.002 * $tail}] $low $high $values
+}
+
+proc balance_clock_tree {target steps} {
+  set db [ord::get_db]
+  skew_tree pins behind frozen
+  if {![llength $pins] || ![array size behind]} {
+    utl::error FLW 950 "no clk registers or tree buffers found for the skew repair"
+  }
+  foreach pin $pins {
+    set ancestors([get_full_name $pin]) {}
+  }
+  foreach inst [array names behind] {
+    if {[info exists frozen($inst)]} continue
+    foreach pin $behind($inst) {
+      lappend ancestors([get_full_name $pin]) $inst
+    }
+  }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set resized {}
+  set tabu {}
+  lassign [skew_cost $pins] cost low high values
+  utl::info FLW 951 "skew before repair: [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high]"
+  for {set step 0} {$step < $steps && $high - $low > $target} {incr step} {
+    # the buffers ahead of the five latest and the five earliest registers
+    set order [lsort -real -indices $values]
+    set candidates {}
+    foreach index [concat [lrange $order 0 4] [lrange $order end-4 end]] {
+      set late [expr {[lsearch -exact [lrange $order end-4 end] $index] >= 0}]
+      foreach inst $ancestors([get_full_name [lindex $pins $index]]) {
+        set size [lsearch -exact $::skew_sizes [[$inst getMaster] getName]]
+        set new [expr {$late ? $size + 1 : $size - 1}]
+        if {$new < 0 || $new >= [llength $::skew_sizes] || [dict exists $tabu "$inst $new"]} continue
+        dict set candidates "$inst $new" [list $inst $new $size]
+      }
+    }
+    set best {}
+    set best_cost $cost
+    dict for {key candidate} $candidates {
+      lassign $candidate inst new old
+      $inst swapMaster [$db findMaster [lindex $::skew_sizes $new]]
+      set trial [lindex [skew_cost $pins] 0]
+      $inst swapMaster [$db findMaster [lindex $::skew_sizes $old]]
+      if {$trial < $best_cost - 0.001} {
+        set best $candidate
+        set best_cost $trial
+      }
+    }
+    if {![llength $best]} break
+    lassign $best inst new old
+    $inst swapMaster [$db findMaster [lindex $::skew_sizes $new]]
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $electrical} {
+      # a size that breaks a slew or capacitance limit is taken back and not tried again
+      $inst swapMaster [$db findMaster [lindex $::skew_sizes $old]]
+      dict set tabu "$inst $new" 1
+      continue
+    }
+    dict set resized [$inst getName] 1
+    lassign [skew_cost $pins] cost low high values
+    utl::info FLW 952 "skew step $step: [$inst getName] to [lindex $::skew_sizes $new], [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high]"
+  }
+  utl::info FLW 953 "skew after repair: [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high], [dict size $resized] tree buffers resized"
+  return [dict size $resized]
+}
