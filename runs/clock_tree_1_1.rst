@@ -225,3 +225,101 @@ the supply at the workload (0.342% at 1.25 times), cell area 691,742 um2 against
 density, clock figures and floorplan passed; the clock tree targets failed (0.492 and
 2.486 ns). ``runs/signoff.csv`` was written by the run in its own checkout and is not
 committed, since it would replace release 1.0's signed-off figures.
+
+Estimates against routing
+-------------------------
+
+The tree is balanced at the tree stage on placement estimates, so the routed skew depends
+on how far the routed wires stray from them, branch by branch. Three readings of route-11
+by ``scripts/clock_groups.py`` at the slow corner show where the skew came from:
+
+==================================================  =======  =====
+reading of route-11                                 skew     mean
+==================================================  =======  =====
+tree stage, placement estimates (as tree-11)        0.287    2.198
+global route, its routes' estimate (5_1_grt.odb)    0.397    2.402
+routed, extracted (6_final.odb)                     0.492    2.486
+==================================================  =======  =====
+
+Until commit 7240f58, ``clock_groups.py`` timed an estimate with the capacitance of the
+typical corner at every corner (1.0 in place of the slow corner's 1.12), because its
+session did not name its corner to ``flow/layer_rc.tcl``. The figures of tree-10a to
+tree-12 above were taken so, and read the tree 10 to 20 ps faster than it is; the flow's
+own sessions name their corners and were not affected. Since 7240f58 the script names the
+corner, and on a globally routed database it times the global routes. The global-route
+reading above is the corrected one (the uncorrected one was 0.352 and 2.327 ns).
+
+Timed on route-11's routed database with placement estimates of the clock wires, and set
+against the extracted arrivals of the 5,088 registers, the estimate of the tree stage
+(0.66 ohm and 0.126 fF a micron) reads every register early by 0.224 ns on average, with
+a spread of 0.088 ns (one standard deviation) and a worst departure of 0.167 ns from the
+mean error. The error is largest behind the cluster decision's gates (0.33 to 0.36 ns
+early, against 0.13 to 0.23 ns elsewhere): there a ``sg13g2_slgcp_1``, the kit's only
+clock gate, drives 240 um of wire, and the routed wire is 1.5 times as heavy as the
+estimate, so the gate's delay grows from 0.48 to 0.61 ns. The routed clock wires average
+0.16 fF and, on the 142 nets longer than 300 um, 1.33 ohm a micron (extracted, typical
+scale), against the estimate's 0.126 fF and 0.66 ohm. Of twenty pairs of values tried,
+1.0 ohm and 0.16 fF fit best (mean error -0.008 ns, spread 0.061 ns), but the error by
+unit still ranged from 0.078 ns early (cluster decision) to 0.099 ns late (recentering),
+so no single estimate predicts the routed skew to within the 0.1 ns that the target
+leaves.
+
+Two changes to the tree stage were built on route-11's placement (commit 6c305cb with
+one uncommitted change each, 7 threads) and judged at global route, by the global
+routes' estimate after the stage's timing repair:
+
+========  ===========================================  =====  =====  =============  =====  =====
+run       change                                       skew   mean   SRAM pins      setup  hold
+========  ===========================================  =====  =====  =============  =====  =====
+route-11  none (its own global route)                  0.397  2.402  0.891 - 1.227  +0.30  +0.07
+grt-13a   clock nets routed on Metal4 and Metal5 only  0.336  2.319  0.857 - 1.181  +0.26  +0.09
+grt-13b   clock wires estimated at 1.0 ohm, 0.16 fF    0.312  2.499  0.879 - 1.543  +0.16  +0.04
+========  ===========================================  =====  =====  =============  =====  =====
+
+Neither was routed, and neither went into the flow: grt-13a still left 0.34 ns before
+detailed routing adds its part, and its layer rule had not been through the routed ECO's
+incremental routing, which stopped route-10 on a rule of the same kind; grt-13b spread
+the SRAM pins' lead to 0.66 ns, past the plan, and halved the setup margin at global
+route.
+
+Skew repair on the routed wires
+-------------------------------
+
+Since the routed wires are what sign-off reads, commit 7240f58 repairs the skew on them:
+the routed ECO's functional round, which now runs before the ``shift`` round, first sizes
+the tree's buffers on the extracted wires (``flow/clock_skew_eco.tcl``). Each step tries
+one size up for each buffer ahead of the five latest registers and one size down for each
+buffer ahead of the five earliest, keeps the one that lowers the skew most (with the
+registers near either end as a tie-break), and stops at 0.30 ns
+(``BVTX_ROUTED_SKEW_TARGET``) or when no step helps. Buffers ahead of an SRAM clock pin
+keep their size, and a size that brings a pin over a slew or capacitance limit is taken
+back and not tried again. A first version, which sized every leaf buffer whose
+registers were all early or late, stalled at 0.460 ns: the leaves were already at
+``sg13g2_buf_1`` and ``sg13g2_buf_16``, and the spread lies above them. A second, which
+sized every buffer whose branch was all early or late at once, drove the skew up to
+0.751 ns, since a resized branch buffer changes the load of its siblings' net.
+
+Run eco-13 tried the repair on route-11's routed database (``5_2_route.odb`` after
+route-11's own ECO) with the ECO of 7240f58, ``func`` and then ``shift``, 14 threads, 22
+minutes. The repair took seven steps on six buffers (``clkbuf_1_0_0_clk_regs`` down to
+``sg13g2_buf_4``, ``clkbuf_0_clk_regs`` down to ``sg13g2_buf_8``, three buffers of the
+ungated registers' delay chain down by one or two sizes, and a leaf of bank 2 up to
+``sg13g2_buf_8``) and read 0.287 ns before the nets were routed again. The second round
+buffered ``g_layer[4].u_map/u_sram1/u_macro/A_DOUT[16]`` as an SRAM output near its
+limit. Measured afterwards by ``clock_groups.py`` on fresh extraction:
+
+==========================================  =============  =============
+figure (``clk``)                            route-11       eco-13
+==========================================  =============  =============
+skew over every register, slow              0.492 ns       0.287 ns
+mean latency, slow                          2.486 ns       2.601 ns
+skew, fast                                  0.223 ns       0.194 ns
+port registers' skew, slow                  0.403 ns       0.186 ns
+SRAM clock pins' lead, slow                 1.23 - 1.52    1.34 - 1.64
+SRAM clock pins' lead, fast                 0.50 - 0.61    0.53 - 0.65
+flow's setup and hold after the ECO         +0.52, +0.04   +0.61, +0.02
+hold buffers                                548 (8,949)    558 (9,112)
+==========================================  =============  =============
+
+The repair meets the skew by delaying the early registers, so the mean latency rose by
+0.115 ns, further from its target. Run route-12 is the release run with it.

@@ -314,6 +314,29 @@ remove or replace some of them, so the log's sums are not used here.
      - 691,742
      - 548 (8,949 um2)
      - :doc:`clock_tree_1_1`
+   * - grt-13a, grt-13b
+     - 6c305cb with the clock nets on Metal4 and Metal5 (grt-13a) or clock wires estimated
+       at 1.0 ohm and 0.16 fF a micron (grt-13b), uncommitted, on route-11's placement
+     - global route
+     - +0.26, +0.16
+     - 0
+     - +0.09, +0.04
+     - 0
+     - not run
+     - not kept
+     - 465 (7,593 um2) at grt-13a's global route
+     - :doc:`clock_tree_1_1`
+   * - eco-13
+     - 7240f58's routed ECO on route-11's routed database
+     - routed ECO
+     - +0.61 (flow, extracted)
+     - 0
+     - +0.02 (flow)
+     - 0
+     - not run
+     - not kept
+     - 558 (9,112 um2)
+     - :doc:`clock_tree_1_1`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
