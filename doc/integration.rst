@@ -183,30 +183,32 @@ Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The clock latencies below are late arrivals from the block's clock pins to the register
-clock pins, on the routed database of route-9 with each corner's extracted parasitics
-(``scripts/clock_groups.py``; route-9's clock tree is route-8's, and every figure below
-came out the same on both). The chip must balance its own clock to the block's mean
+clock pins, on the routed database of route-12 (release 1.1) with each corner's extracted
+parasitics (``scripts/clock_groups.py``). The chip must balance its own clock to the block's mean
 port register latency, against which the port budgets of *Beaumaris-VTX specification*,
 section Timing budget, are counted.
 
 =====  =====  ======  =========  =========  =========  =========  ===========
 mode   clock  corner  registers  mean (ns)  min (ns)   max (ns)   skew (ns)
 =====  =====  ======  =========  =========  =========  =========  ===========
-func   clk    slow    5,088      2.937      2.594      3.270      0.676
-func   clk    typ     5,088      1.868      1.656      2.098      0.442
-func   clk    fast    5,088      1.280      1.133      1.461      0.328
-func   pclk   slow    283        1.623      1.595      1.638      0.043
-func   pclk   typ     283        1.032      1.009      1.046      0.037
-func   pclk   fast    283        0.687      0.677      0.699      0.022
-shift  clk    slow    5,371      2.934      2.594      3.270      0.676
-shift  clk    typ     5,371      1.866      1.656      2.098      0.442
-shift  clk    fast    5,371      1.279      1.133      1.461      0.328
+func   clk    slow    5,088      2.593      2.422      2.709      0.287
+func   clk    typ     5,088      1.653      1.549      1.744      0.195
+func   clk    fast    5,088      1.116      1.037      1.196      0.159
+func   pclk   slow    283        1.646      1.534      1.760      0.226
+func   pclk   typ     283        1.040      0.965      1.110      0.145
+func   pclk   fast    283        0.684      0.641      0.727      0.086
+shift  clk    slow    5,371      2.588      2.388      2.709      0.321
+shift  clk    typ     5,371      1.651      1.541      1.744      0.203
+shift  clk    fast    5,371      1.116      1.037      1.196      0.159
 =====  =====  ======  =========  =========  =========  =========  ===========
+
+Release 1.0's tree (route-9) had a mean of 2.937, 1.868 and 1.280 ns and a skew of 0.676,
+0.442 and 0.328 ns on ``clk`` at the slow, typical and fast corners in ``func``.
 
 In ``shift`` the APB registers are clocked from ``clk`` through the test clock mux, so
 ``clk`` reaches every register. The registers at the ports (227 on ``clk``, 153 on
-``pclk`` in ``func``) have a mean of 3.013, 1.910 and 1.311 ns on ``clk`` and 1.625,
-1.033 and 0.688 ns on ``pclk`` at the slow, typical and fast corners.
+``pclk`` in ``func``) have a mean of 2.614, 1.650 and 1.108 ns on ``clk`` and 1.582,
+1.000 and 0.659 ns on ``pclk`` at the slow, typical and fast corners.
 
 Port timing
 ~~~~~~~~~~~
@@ -243,26 +245,27 @@ pins span y = 1,159.34 to 1,169.34 um and the VSS pins y = 1,147.34 to 1,157.34 
 the north die edge at 1,175.58 um. The pins of both nets are centred at the same x.
 
 The currents below are static currents at the peak workload (typical corner, 1.20 V,
-66.00 mW), from sign-off run ``signoff-7`` on the routed database of ``route-9``, the
-signed-off database. They rest on the SRAM Liberty's power, which is an estimate (run
+54.56 mW), from sign-off run ``signoff-9`` on the routed database of ``route-12``, the
+signed-off database of release 1.1 (``scripts/power_tables.py``). Release 1.0 drew 55.0 mA
+per net at 66.00 mW. They rest on the SRAM Liberty's power, which is an estimate (run
 record *Power at the peak workload*, section SRAM power).
 
 ===  ========  ===========  ===========  ===========  ===========
 pin  x (um)    VDD (mA)     VDD x1.25    VSS (mA)     VSS x1.25
 ===  ========  ===========  ===========  ===========  ===========
-1    228.67    11.5         14.4         11.5         14.4
-2    686.01    11.5         14.4         11.3         14.1
-3    1143.36   10.8         13.5         12.0         15.0
-4    1600.70   11.4         14.3         10.0         12.5
-5    2058.04   9.8          12.3         10.1         12.7
-all            55.0         68.8         55.0         68.8
+1    228.67    9.46         11.82        9.45         11.81
+2    686.01    9.49         11.86        9.35         11.68
+3    1143.36   8.93         11.17        9.92         12.41
+4    1600.70   9.45         11.82        8.32         10.40
+5    2058.04   8.13         10.17        8.43         10.53
+all            45.47        56.83        45.47        56.83
 ===  ========  ===========  ===========  ===========  ===========
 
 The specification limits the static drop to 2% per rail at 1.25 times the peak
 workload's power, and the chip's trunk adds its own drop to the block's. The block's
-grid takes 0.449% (5.38 mV) of VDD and 0.391% (4.69 mV) of VSS at that power, with the
+grid takes 0.340% (4.08 mV) of VDD and 0.309% (3.71 mV) of VSS at that power, with the
 five pins of each net held at one voltage. The chip's trunk therefore may drop at most
-1.55% (18.6 mV) on VDD and 1.61% (19.3 mV) on VSS up to the pins at 68.8 mA per net. A
+1.66% (19.9 mV) on VDD and 1.69% (20.3 mV) on VSS up to the pins at 56.8 mA per net. A
 trunk that holds the five pins of a net at different voltages shifts current between
 them, and that case was not analysed.
 
@@ -287,7 +290,7 @@ ports                                       side   span along the edge (um)
 ``VDD``, ``VSS``                            north  five pins each, see Power
 ==========================================  =====  ==================================
 
-The spans are those of the placed database of run route-7, whose placement route-8 and route-9 share (route-9's placed database is byte for byte route-8's). The pin placer may move a
+The spans are those of the placed database of run route-7, whose placement route-8, route-9 and route-12 share (the placed databases of route-9, route-11 and route-12 are byte for byte route-8's). The pin placer may move a
 pin along its span in a later run, but never to another side, because the floorplan
 check fails a pin on the wrong side. The chip needs no keep-out beyond the block's
 outline, since the core ring and the SRAMs lie at least 30.24 um inside the die edge and

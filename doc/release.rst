@@ -4,18 +4,17 @@ Beaumaris-VTX release notes
 Release 1.1
 -----------
 
-Release 1.1 was to be release 1.0 with a clock tree designed from the floorplan, to the
-plan in *Beaumaris-VTX specification*, section Clock tree. Nothing else in the block
-changed: the RTL (frozen at 0d907cd), the testbench, the bench cases and the constraints
-are release 1.0's, and the floorplan, grid and placement are byte for byte route-9's. It
-is not released. Its first release run, route-10 (``make signoff`` from a clean checkout
-of 1587101), stopped in the routed ECO on the trunk's routing rule, which was then taken
-out. The second, route-11 (from a clean checkout of 5cd93a8), stopped in the routed ECO
-on a buffer name and was resumed at 08592d5 in its build folder, so it is not a clean
-run of one commit. Its sign-off run, signoff-8, reads ``SIGNOFF FAIL`` (26 checks passed; failed: electrical, goals). No tag ``v1.1`` is set,
-and ``signoff run --release`` was not run: it needs ``runs/signoff.csv`` from a
-``--record`` run first, and refused to run with ``--record`` (run record *Clock tree of
-release 1.1*, section Routing).
+Release 1.1 is release 1.0 with a clock tree designed from the floorplan, to the plan in
+*Beaumaris-VTX specification*, section Clock tree. Nothing else in the block changed: the
+RTL (frozen at 0d907cd), the testbench, the bench cases and the constraints are release
+1.0's, and the floorplan, grid and placement are byte for byte route-9's. Its release
+run, route-12, was ``make signoff`` from a clean checkout of commit 7240f58 with an empty
+build folder, and its sign-off run, signoff-9, reads ``SIGNOFF PASS`` (28 passed). The
+project's own checks in the same run passed, except the clock tree latency target, which
+stands open in ``signoff/pending``. Two earlier release runs stopped in the routed ECO:
+route-10 (1587101) on the trunk's routing rule, which was then taken out, and route-11
+(5cd93a8) on a buffer name; route-11 was resumed and its sign-off, signoff-8, failed
+(run record *Clock tree of release 1.1*).
 
 What changed
 ~~~~~~~~~~~~
@@ -24,55 +23,60 @@ What changed
   H-tree's branch points, ``sg13g2_buf_8`` between, ``sg13g2_buf_4`` at the leaves), no
   forced repeater distance, no dummy loads and no routing rule, and estimates clock
   wires as ``Metal4`` and ``Metal5`` wires (``flow/config.mk``, ``flow/layer_rc.tcl``).
-* After the builder, ``flow/post_cts.tcl`` moves the root beside the ``clk`` pin, lets
-  the decision gate drive the bank gates, shortens the builder's delay chains and delays
-  early gated branches to balance the branches, and puts each SRAM pair on a branch
-  buffer of its own that leads the mean register by at least 1.0 ns. Since route-11 it
-  also splits a tree net over the fanout limit into two halves (7fbdb0c, not routed).
-* The routed ECO gives an SRAM pin buffer the first free name (08592d5).
+* After the builder, ``flow/post_cts.tcl`` splits a tree net over the fanout limit of 8,
+  moves the root beside the ``clk`` pin, lets the decision gate drive the bank gates,
+  shortens the builder's delay chains and delays early gated branches to balance the
+  branches, and puts each SRAM pair on a branch buffer of its own that leads the mean
+  register by at least 1.0 ns.
+* The routed ECO's functional round, which now runs before the ``shift`` round, sizes the
+  tree's buffers on the extracted wires until the skew over every ``clk`` register is at
+  most 0.30 ns (``flow/clock_skew_eco.tcl``); in route-12 six buffers took it from 0.477
+  to 0.286 ns. SRAM outputs within 5% of their 64 fF limit get a buffer of their own, and
+  an SRAM pin buffer takes the first free name.
 * ``scripts/clock_groups.py`` holds the tree to its skew and latency targets
-  (``--max-skew``, ``--max-mean``), and ``make signoff`` runs it as an own check. The
-  sign-off configuration has goals for the power, the clock tree's power and the skew.
+  (``--max-skew``, ``--max-mean``), times estimates at each corner's capacitance and, on a
+  globally routed database, with its routes; ``make signoff`` runs the two targets as own
+  checks. The sign-off configuration has goals for the power, the clock tree's power and
+  the skew.
 * ``make flow-pictures`` also draws the clock tree over the floorplan
   (``scripts/clock_tree_picture.tcl`` and ``.py``, ``doc/images/clock_tree.png``).
 
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 from route-9 and signoff-7, release 1.1 from route-11 and signoff-8. Skew and
-latency are ``scripts/clock_groups.py``'s on each routed database with extracted wires,
-at the slow corner.
+Release 1.0 from route-9 and signoff-7, release 1.1 from route-12 and signoff-9. Skew and
+latency by the script are ``scripts/clock_groups.py``'s on each routed database with
+extracted wires, at the slow corner. The tree's cells of route-12 are counted by
+``scripts/clock_tree_picture.tcl`` (tree, delay and own leaf buffers of ``clk``); route-9's
+are those of its run record.
 
 ===================================  ====================  ====================
-figure                               release 1.0           release 1.1 (route-11)
+figure                               release 1.0           release 1.1 (route-12)
 ===================================  ====================  ====================
-power over the peak workload         66.0 mW               54.5 mW (goal 56.0)
-clock tree's power                   21.49 mW              10.27 mW (goal 12.0)
-``clk`` skew over every register     0.676 ns              0.492 ns (target 0.40)
-``clk`` skew by sign-off             0.644 ns              0.469 ns
-mean ``clk`` latency                 2.937 ns              2.486 ns (target 2.0)
-tree buffers (``clk`` branch)        1,385 buf_16 and 352  229 buf_16, 112 buf_8,
-                                     others                771 buf_4
-hold buffers                         1,034 (16,885 um2)    548 (8,949 um2)
-setup, hold by sign-off              +0.253, +0.030 ns     +0.519, +0.039 ns
-static drop at 1.25 times (VDD)      0.449%                0.342%
+power over the peak workload         66.0 mW               54.56 mW (goal 56.0)
+clock tree's power                   21.49 mW              10.26 mW (goal 12.0)
+``clk`` skew by sign-off             0.644 ns              0.306 ns (goal 0.40)
+``clk`` skew over every register     0.676 ns              0.287 ns (target 0.40)
+mean ``clk`` latency                 2.937 ns              2.593 ns (target 2.0)
+``clk`` tree cells                   1,385 buf_16, 59      312 buf_16, 142 buf_8,
+                                     buf_8, 293 inverters  773 buf_4
+hold buffers                         1,034 (16,885 um2)    527 (8,606 um2)
+setup, hold by sign-off              +0.253, +0.030 ns     +0.465, +0.030 ns
+static drop at 1.25 times (VDD)      0.449%                0.340%
+cell area                            742,690 um2           691,491 um2
 ===================================  ====================  ====================
 
 What stayed open
 ~~~~~~~~~~~~~~~~
 
-* Signoff-8 fails its electrical check on three ``clk`` tree nets of 16 loads against
-  the fanout limit of 8, and on one SRAM output (``g_layer[4].u_map/u_sram1``
-  ``A_DOUT[16]``, 64.93 fF against 64 fF), and its goals check on the skew (0.469 ns
-  against 0.40 ns). The power goals are met. The builder left them; 7fbdb0c splits them, which
-  was run at the tree stage only (tree-12).
-* The skew target of 0.40 ns (0.492 ns) and the mean latency target of 2.0 ns
-  (2.486 ns) are missed on the routed block. The tree stage estimated 0.287 and
-  2.198 ns; routing without a rule of its own left much of the tree on the lower layers.
-  The latency target is in ``signoff/pending`` with its three attempts.
-* There is no clean ``make signoff`` run of one release commit, no tag and no run with
-  the release bars. ``make views`` on route-11 had not finished when this was written, and the
-  integration notes still describe release 1.0.
+* The mean latency target of 2.0 ns is missed (2.593 ns) and stands in
+  ``signoff/pending`` with its three attempts. The clock gates set its floor, routing
+  adds about 0.3 ns to the tree stage's estimate, and the routed skew repair about 0.1 ns.
+* The tree stage balances on placement estimates, which read the routed tree early by
+  0.22 ns on average and unevenly by branch; the skew target is met by the repair on the
+  routed wires, not by the tree stage.
+* ``signoff run --release`` and ``make views`` on route-12's database were started after
+  signoff-9; their results and the tag follow below when they are in.
 
 Release 1.0
 -----------

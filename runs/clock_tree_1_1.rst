@@ -323,3 +323,60 @@ hold buffers                                548 (8,949)    558 (9,112)
 
 The repair meets the skew by delaying the early registers, so the mean latency rose by
 0.115 ns, further from its target. Run route-12 is the release run with it.
+
+Release run route-12 and sign-off run signoff-9
+-----------------------------------------------
+
+Route-12 is ``make signoff`` from a clean clone of commit 7240f58 with an empty build
+folder, 14 jobs (``JOBS=14 FLOW_CORES=14``), started 17:22 and ended 20:29, 3 h 07 min
+in all: synthesis to placement 14 minutes, the tree stage 6, routing 67 (the routed ECO
+24 of them), the final stage 9, and the sign-off with the project's own checks 92. Its
+placed database is byte for byte route-9's and route-11's. Global routing had no
+overflow, and its repair left setup at +0.21 ns and hold at +0.07 ns.
+
+The routed ECO's functional round found 0.477 ns of skew on the extracted wires and sized
+six tree buffers, to 0.286 ns. Its second round buffered eight SRAM outputs of layer 4
+(``A_DOUT``) that were within 5% of their limit. The ``shift`` round changed no net. After
+the ECO the flow read setup +0.47 ns and hold +0.03 ns.
+
+Signoff-9 (``scripts/signoff_all.sh``, 14 jobs, on route-12's database) reads
+``SIGNOFF PASS``, 28 checks passed; lock, frozen, rebuilt, levels, faults and record were
+not applicable (no lock beside the clone, nothing frozen or rebuilt, no hardened blocks or
+listed faults, and the record written, not compared). Its figures:
+
+* setup +0.465 ns (``func``, slow), hold +0.030 ns (``shift``, fast; +0.031 ns in
+  ``func``), ``shift`` setup +15.229 ns;
+* no pin over a slew, capacitance or fanout limit; the nearest is an SRAM output
+  (``g_layer[4].u_map/u_sram0/u_macro/A_DOUT[15]``) at 60.33 fF of 64;
+* clock skew 0.306 ns against the goal of 0.40, clock latency 2.470 ns by sign-off, port
+  skew 0.141 ns (``clk``) and 0.100 ns (``pclk``), worst clock pin slew 107 ps at the
+  typical corner;
+* power 54.56 mW against the goal of 56.0, of it 10.26 mW in the clock tree against 12.0
+  and 24.68 mW in the SRAMs;
+* static drop 0.272% on VDD and 0.247% on VSS; DRC 0, LVS clean, antenna clean, 0 router
+  violations; cell area 691,491 um2, wire 2,353,718 um.
+
+The project's own checks on the same database: four-state, scan flush (eight chains, 5,369
+flops), current density at 1.25 times, clock tree figures, clock tree skew target
+(0.287 ns) and floorplan passed; the clock tree latency target failed (2.593 ns against
+2.0), as ``signoff/pending`` lists it. ``runs/signoff.csv`` is the one that signoff-9
+wrote in its clone.
+
+``scripts/clock_groups.py`` on route-12's database (slow corner, extracted):
+
+=====================================  ====================  ====================
+figure (``clk``)                       route-11              route-12
+=====================================  ====================  ====================
+skew over every register, slow         0.492 ns              0.287 ns
+mean latency, slow                     2.486 ns              2.593 ns
+skew, typical and fast                 0.342 and 0.223 ns    0.195 and 0.159 ns
+port registers' skew, slow             0.403 ns              0.229 ns
+SRAM clock pins' lead, slow            1.23 to 1.52 ns       1.32 to 1.65 ns
+SRAM clock pins' lead, fast            0.50 to 0.61 ns       0.50 to 0.62 ns
+hold buffers                           548 (8,949 um2)       527 (8,606 um2)
+=====================================  ====================  ====================
+
+The tree's cells in route-12 by ``scripts/clock_tree_picture.tcl``: 312 ``sg13g2_buf_16``,
+142 ``sg13g2_buf_8`` and 773 ``sg13g2_buf_4``, against 313, 136 and 771 in route-11 by the
+same count, with 14 clock gates and the test clock mux. ``doc/images/clock_tree.png`` and
+the block pictures are route-12's (``make flow-pictures``).

@@ -337,6 +337,28 @@ remove or replace some of them, so the log's sums are not used here.
      - not kept
      - 558 (9,112 um2)
      - :doc:`clock_tree_1_1`
+   * - route-12
+     - 7240f58, ``make signoff`` from an empty build folder
+     - GDS
+     - +0.47 (flow, extracted)
+     - 0
+     - +0.03 (flow)
+     - 0
+     - router 0
+     - see signoff-9
+     - 527 (8,606 um2)
+     - :doc:`clock_tree_1_1`
+   * - signoff-9 (route-12)
+     - 7240f58
+     - sign-off, PASS
+     - +0.465
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 691,491
+     - 527 (8,606 um2)
+     - :doc:`clock_tree_1_1`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
