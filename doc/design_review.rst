@@ -193,7 +193,7 @@ slow corner) and the port registers' skew showed no fault.
      - minor
      - One set of figures with their clock slew, and hold repair of the SRAM inputs at
        both corners.
-     - sign-off hold at the fast corner, route-11
+     - sign-off hold at the fast corner, route-12 (signoff-9)
    * - CT2
      - Four of the five SRAM pairs are over 500 um from the first branch point. Fed from
        later taps, their lead falls to about 0.7 ns, 0.35 ns at the fast corner, and an
@@ -202,7 +202,7 @@ slow corner) and the port registers' skew showed no fault.
      - Taps up to 1,000 um away, the tap chosen by its measured arrival with late
        arrivals weighted three times, and hold repair at both corners.
      - SRAM lead table of ``scripts/clock_groups.py`` at both corners, sign-off hold,
-       route-11
+       route-12 (signoff-9)
    * - CT3
      - In ``shift`` nothing bounds the skew between the APB registers behind the test
        clock mux and the core registers. A scan hop between them fails hold at the fast
@@ -211,7 +211,7 @@ slow corner) and the port registers' skew showed no fault.
      - Shift hold is repaired at both corners with 0.1 ns of margin, and the tree is
        measured in ``shift`` as well.
      - ``scripts/clock_groups.py --mode shift`` at both corners, sign-off ``shift``
-       hold, route-11
+       hold, route-12 (signoff-9)
    * - CT4
      - A gate was given 0.2 to 0.4 ns. ``sg13g2_slgcp_1`` takes 0.43 ns with eight
        ``sg13g2_buf_8`` inputs and 0.59 ns with 0.1 pF at the slow corner.
@@ -230,4 +230,4 @@ slow corner) and the port registers' skew showed no fault.
        join it.
      - minor
      - 5,371 clock pins and 672 leaves at the least.
-     - tree structure of ``scripts/clock_groups.py``, route-11
+     - tree structure of ``scripts/clock_groups.py``, route-12

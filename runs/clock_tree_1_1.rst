@@ -372,7 +372,7 @@ mean latency, slow                     2.486 ns              2.593 ns
 skew, typical and fast                 0.342 and 0.223 ns    0.195 and 0.159 ns
 port registers' skew, slow             0.403 ns              0.229 ns
 SRAM clock pins' lead, slow            1.23 to 1.52 ns       1.32 to 1.65 ns
-SRAM clock pins' lead, fast            0.50 to 0.61 ns       0.50 to 0.62 ns
+SRAM clock pins' lead, fast            0.50 to 0.61 ns       0.53 to 0.65 ns
 hold buffers                           548 (8,949 um2)       527 (8,606 um2)
 =====================================  ====================  ====================
 
