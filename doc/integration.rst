@@ -63,9 +63,10 @@ inputs must keep it as slack. With the chip's derates the outputs read pessimist
 instead, by 5% of the reference pin's latency (69 to 156 ps at the slow corner, measured
 on the clock tree database of route-7 with placement estimates).
 
-The largest allowances on route-9's routed database (``make views``, run views-9) are
-513 ps of setup (``hit_phi[29]``) and 341 ps of hold (``hit_phi[6]``) at the slow
-corner, 313 and 214 ps at the typical one and 202 and 145 ps at the fast one.
+The largest allowances on route-12's routed database (``make views``, run views-12) are
+588 ps of setup (``hit_eta[27]``) and 315 ps of hold (``scan_in[4]``) at the slow corner,
+345 and 193 ps at the typical one and 213 and 127 ps at the fast one. On route-9's (run
+views-9, release 1.0) they were 513 and 341 ps at the slow corner.
 
 Port constraints at the chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,8 +140,8 @@ block's own timing, port by port:
   check at the top reads it too. The block's early arrival at the port is earlier by the
   spread between its early and late clock latencies and paths, so the model's hold slack
   at an output may be larger than the block's by that much, which is the second
-  allowance. On route-9 it was at most 1.7 ps at the slow corner (``apb_rdata[1]``), and
-  0.4 ps at the fast one. A chip-level hold check on the model therefore reads up to
+  allowance. On route-12 it was at most 1.8 ps at the slow corner (``apb_rdata[20]``), and
+  0.4 ps at the fast one (route-9: 1.7 and 0.4 ps). A chip-level hold check on the model therefore reads up to
   that much optimistic at the block's outputs and should keep it as margin.
 
 The setup slack of a reduced reset bound may read lower than the block's by the
@@ -153,13 +154,15 @@ block, 1.6 ps apart where that limit was 1.4 ps. The cause was the second item a
 block's late arrival at that port is 2.2630 ns and its early one 2.2614 ns, because the
 ``pclk`` tree's early latency to the register is 1.6 ps shorter than its late one, and the
 model's arc (2.2630 ns at the port's load) is the late arrival. With the early arrival
-allowed for, the read-back passed at every corner, on route-8's views and again on
-route-9's (``make views``, run views-9): port slacks of the stand-alone constraints to
-0.0 ps in both modes at every corner, and the models in a top to 4.2 ps (slow), 4.1 ps
-(typical) and 3.8 ps (fast), the largest at the ``dec_data`` outputs, whose wires to the
-port take up to 155 ps at the slow corner. The early arrival came up to 1.7, 0.8 and
-0.4 ps before the late one at the slow, typical and fast corners. The same read-back
-with the fast model read as the slow one failed 599 port slacks.
+allowed for, the read-back passed at every corner, on route-8's views, on route-9's (run
+views-9) and again on route-12's (``make views``, run views-12): port slacks of the
+stand-alone constraints to 0.0 ps in both modes at every corner, and the models in a top
+to 3.9 ps (slow), 4.0 ps (typical) and 4.1 ps (fast), within the measured allowances.
+The wires from the ``dec_data`` drivers to their ports take up to 189 ps at the slow
+corner (``dec_data[8]``), and the early arrival came up to 1.8, 0.8 and 0.4 ps before
+the late one at the slow, typical and fast corners. On route-9 the same read-back with
+the fast model read as the slow one failed 599 port slacks; that bad input was not run
+again on route-12.
 
 The Liberty check was seen to fail on a model with the setup arc of ``hit_valid[0]``
 removed (``tests/cases/views/missing_arc.py`` writes it from a fresh model), and the model
@@ -213,20 +216,20 @@ In ``shift`` the APB registers are clocked from ``clk`` through the test clock m
 Port timing
 ~~~~~~~~~~~
 
-Worst port slacks of route-9 under the committed constraints, with each corner's
-extracted parasitics and propagated clocks (``make views``, the port tables it writes
-for the stand-alone constraints). Setup is given at the slow corner and hold at the fast
+Worst port slacks of route-12 under the committed constraints, with each corner's
+extracted parasitics and propagated clocks (``make views``, run views-12, the port tables
+it writes for the stand-alone constraints). Setup is given at the slow corner and hold at the fast
 one, where each is worst.
 
 ==========================  ===================  ===================  ===================  ===================
 ports                       setup, func (ns)     hold, func (ns)      setup, shift (ns)    hold, shift (ns)
 ==========================  ===================  ===================  ===================  ===================
-``hit_*``, ``seed_*``       2.294                0.070                20.595               0.069
-``dec_*``                   2.087                0.156                21.286               0.157
-``apb_*``, ``presetn``      7.008                0.144                17.603               0.117
-``scan_in``, ``scan_en``    2.348                0.115                15.869               0.114
-``scan_out``                2.075                0.104                21.274               0.105
-``rst_n``                   3.359                0.410                17.215               0.409
+``hit_*``, ``seed_*``       2.131                0.031                20.436               0.030
+``dec_*``                   1.754                0.228                20.949               0.228
+``apb_*``, ``presetn``      6.719                0.156                17.835               0.131
+``scan_in``, ``scan_en``    2.117                0.156                15.849               0.156
+``scan_out``                2.199                0.195                21.394               0.196
+``rst_n``                   4.917                0.159                18.440               0.159
 ==========================  ===================  ===================  ===================  ===================
 
 Settings

@@ -9,8 +9,9 @@ Release 1.1 is release 1.0 with a clock tree designed from the floorplan, to the
 RTL (frozen at 0d907cd), the testbench, the bench cases and the constraints are release
 1.0's, and the floorplan, grid and placement are byte for byte route-9's. Its release
 run, route-12, was ``make signoff`` from a clean checkout of commit 7240f58 with an empty
-build folder, and its sign-off run, signoff-9, reads ``SIGNOFF PASS`` (28 passed). The
-project's own checks in the same run passed, except the clock tree latency target, which
+build folder, and its sign-off run, signoff-9, reads ``SIGNOFF PASS`` (28 passed), as
+does ``signoff run --release`` on the same database (29 passed). It is tagged ``v1.1``.
+The project's own checks in the same run passed, except the clock tree latency target, which
 stands open in ``signoff/pending``. Two earlier release runs stopped in the routed ECO:
 route-10 (1587101) on the trunk's routing rule, which was then taken out, and route-11
 (5cd93a8) on a buffer name; route-11 was resumed and its sign-off, signoff-8, failed
@@ -75,8 +76,27 @@ What stayed open
 * The tree stage balances on placement estimates, which read the routed tree early by
   0.22 ns on average and unevenly by branch; the skew target is met by the repair on the
   routed wires, not by the tree stage.
-* ``signoff run --release`` and ``make views`` on route-12's database were started after
-  signoff-9; their results and the tag follow below when they are in.
+* A ``make signoff`` from an empty build folder at the tagged commit itself was not run;
+  route-12 ran at 7240f58, and ``runs/signoff.csv`` with its figures was committed after
+  it (see Release commit below).
+
+Release commit
+~~~~~~~~~~~~~~
+
+``signoff run --release`` on route-12's database, in the same clone after signoff-9 had
+written its record (run signoff-9-release, 12 jobs, 21 minutes), reads ``SIGNOFF PASS``,
+29 checks passed, among them the record, whose 19 figures matched signoff-9's. ``make
+views`` on the same database (run views-12) built the GDS, LEF, Liberty and SDC by
+corner, netlist and SPEF, and its read-back found every view matching: port slacks of
+the stand-alone constraints to 0.0 ps in both modes at every corner, and the models in a
+top to 3.9, 4.0 and 4.1 ps at the slow, typical and fast corners, within the measured
+allowances (*Beaumaris-VTX integration notes*, section Read-back).
+
+The tag ``v1.1`` is on the commit that adds route-12's records. Between 7240f58 and it
+only documents, run records, the pictures, ``runs/signoff.csv`` (as signoff-9 wrote it)
+and the reason text of the project's own row in ``signoff/pending`` changed; no file
+under ``flow/``, ``rtl/``, ``tb/``, ``constraints/``, ``scripts/``, ``tests/`` or
+``model/`` differs, nor the sign-off configuration.
 
 Release 1.0
 -----------

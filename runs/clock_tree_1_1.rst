@@ -380,3 +380,10 @@ The tree's cells in route-12 by ``scripts/clock_tree_picture.tcl``: 312 ``sg13g2
 142 ``sg13g2_buf_8`` and 773 ``sg13g2_buf_4``, against 313, 136 and 771 in route-11 by the
 same count, with 14 clock gates and the test clock mux. ``doc/images/clock_tree.png`` and
 the block pictures are route-12's (``make flow-pictures``).
+
+``signoff run --release`` on route-12's database ran in the same clone after signoff-9
+had written ``runs/signoff.csv`` (run signoff-9-release, 12 jobs, 21 minutes, beside
+``make views``) and reads ``SIGNOFF PASS``, 29 checks passed, the record's 19 figures
+among them. ``make views`` on the same database (run views-12) read back every view:
+port slacks of the stand-alone constraints to 0.0 ps in both modes at every corner, and
+the models in a top to 3.9, 4.0 and 4.1 ps at the slow, typical and fast corners.

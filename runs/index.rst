@@ -359,6 +359,17 @@ remove or replace some of them, so the log's sums are not used here.
      - 691,491
      - 527 (8,606 um2)
      - :doc:`clock_tree_1_1`
+   * - signoff-9-release, views-12 (route-12)
+     - 7240f58, with signoff-9's ``runs/signoff.csv``
+     - sign-off with the release bars, PASS (29); hand-off views read back
+     - +0.465
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 691,491
+     - 527 (8,606 um2)
+     - :doc:`clock_tree_1_1`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
