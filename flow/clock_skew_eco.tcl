@@ -99,7 +99,7 @@ proc balance_clock_tree {target steps} {
   set db [ord::get_db]
   skew_tree pins behind frozen
   if {![llength $pins] || ![array size behind]} {
-    utl::error FLW 950 "no clk registers or tree buffers found for the skew repair"
+    utl::error FLW 954 "no clk registers or tree buffers found for the skew repair"
   }
   foreach pin $pins {
     set ancestors([get_full_name $pin]) {}
@@ -114,7 +114,7 @@ proc balance_clock_tree {target steps} {
   set resized {}
   set tabu {}
   lassign [skew_cost $pins] cost low high values
-  utl::info FLW 951 "skew before repair: [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high]"
+  utl::info FLW 955 "skew before repair: [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high]"
   for {set step 0} {$step < $steps && $high - $low > $target} {incr step} {
     # the buffers ahead of the five latest and the five earliest registers
     set order [lsort -real -indices $values]
@@ -151,8 +151,8 @@ proc balance_clock_tree {target steps} {
     }
     dict set resized [$inst getName] 1
     lassign [skew_cost $pins] cost low high values
-    utl::info FLW 952 "skew step $step: [$inst getName] to [lindex $::skew_sizes $new], [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high]"
+    utl::info FLW 956 "skew step $step: [$inst getName] to [lindex $::skew_sizes $new], [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high]"
   }
-  utl::info FLW 953 "skew after repair: [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high], [dict size $resized] tree buffers resized"
+  utl::info FLW 957 "skew after repair: [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high], [dict size $resized] tree buffers resized"
   return [dict size $resized]
 }
