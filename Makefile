@@ -1,8 +1,23 @@
 SHELL := /bin/bash
-CONFIG := signoff/beaumaris_vtx.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage fourstate cases ci signoff release views
+# The configuration: LAYERS = 5 is the block (ten SRAMs), LAYERS = 6 the six-layer
+# derivative (twelve SRAMs). Each has its own sign-off configuration and build folder.
+# make signoff, release and views build both side by side unless LAYERS is given.
+LAYERS ?= 5
+ifeq ($(LAYERS),5)
+NAME := beaumaris_vtx
+BUILD := build
+else ifeq ($(LAYERS),6)
+NAME := beaumaris_vtx6
+BUILD := build/vtx6
+else
+$(error LAYERS is 5 for the block or 6 for the six-layer derivative)
+endif
+CONFIG := signoff/$(NAME).toml
+export LAYERS NAME BUILD
+
+.PHONY: all bench mutants coverage fourstate cases ci signoff release views views-one
 
 all: final
 
@@ -10,15 +25,16 @@ include flow/flow.mk
 
 cases:
 	python3 model/gen_cases.py --out tests/cases
+	python3 model/gen_cases.py --layers 6 --out tests/cases/layers6
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/mutants
 
 coverage:
-	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
+	signoff run $(CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
 
 fourstate:
 	python3 tests/fourstate/run_fourstate.py
@@ -26,6 +42,7 @@ fourstate:
 ci:
 	bash scripts/ci_checks.sh
 
+ifeq ($(origin LAYERS),command line)
 signoff: final
 	JOBS=$(JOBS) bash scripts/signoff_all.sh
 
@@ -33,13 +50,20 @@ signoff: final
 release: final
 	RELEASE=1 JOBS=$(JOBS) bash scripts/signoff_all.sh
 
+views: views-one
+else
+# both configurations side by side, each with half of the jobs and cores
+signoff release views:
+	JOBS=$(JOBS) FLOW_CORES=$(FLOW_CORES) bash scripts/both.sh $@
+endif
+
 # hand-off views of the routed block
-VIEWS := build/views
-FINAL := build/flow/results/ihp-sg13g2/beaumaris_vtx/base
+VIEWS := $(BUILD)/views
+FINAL := $(FLOW_RESULTS)
 VIEWS_RUN = BVTX_ODB=$(FINAL)/6_final.odb BVTX_VIEWS=$(VIEWS) BVTX_ROOT=$(CURDIR)
 VIEWS_TCL = openroad -no_init -no_splash -exit -threads 4 scripts/handoff_views.tcl
 
-views: final
+views-one: final
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
 	BVTX_DB_PATH=$(FINAL)/6_final.odb BVTX_SPEF_STEM=$(VIEWS)/beaumaris_vtx \

@@ -37,8 +37,21 @@ port                           dir   width           edge   budget (func)       
 ``scan_out``                   out   8               south  10 ns in shift      ``clk``
 =============================  ====  ==============  =====  ==================  ===========
 
-Each field of a per-layer bus is packed with layer 0 in the low bits. With
-``LAYERS = 6`` the block has 344 signal ports, 206 of them on the west edge. Every
+Each field of a per-layer bus is packed with layer 0 in the low bits. The block is
+built in two configurations, whose port widths follow from the layer count.
+
+=====================================  ==================  ==================
+item                                   block, LAYERS = 5   derivative, 6
+=====================================  ==================  ==================
+``hit_valid``, ``hit_eoe``             5                   6
+``hit_eta``, ``hit_phi``               30                  36
+``hit_time``                           20                  24
+``hit_bcid``                           60                  72
+hit and seed bits on the west edge     176                 206
+signal ports                           314                 344
+=====================================  ==================  ==================
+
+``clk`` and ``rst_n`` are on the west edge as well. Every
 hit and seed input is registered at the port. The APB inputs pass one level of decode
 into the slave's registers. ``dec_*`` and the APB outputs leave from registers.
 In ``func`` the scan ports keep the hit and decision budgets (3.3 ns in, 4.2 ns out).

@@ -648,3 +648,97 @@ APB outputs leave from registers, so those port paths hold one wire and one regi
 The APB inputs pass one level of address decode into the slave's registers, because a
 register access ends in its first access cycle. The 8 ns input budget leaves 11.75 ns
 for that path.
+
+Six-layer derivative
+--------------------
+
+The derivative is the same RTL built at ``LAYERS = 6`` with twelve SRAMs, the size that
+the statement of work plans. It is a second configuration beside the five-layer block,
+with its own design description (``designs/beaumaris_vtx6.json``), sign-off
+configuration (``signoff/beaumaris_vtx6.toml``), outline (``flow/layers6.mk``),
+floorplan targets (``flow/floorplan6.toml``), build folder and records. The layer count
+reaches the RTL as the define ``BVTX_LAYERS``, the default of the top's ``LAYERS``
+parameter, because neither sign-off nor the testbench may override a parameter. Module,
+instance and port names are the same in both configurations, so every flow script finds
+its objects by query in both. The function, ports and timing rules of the sections above
+hold at six layers as stated there.
+
+Size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis (run ``synth-6``) gives 39,902 cells: 37,406 logic cells,
+2,442 buffers and 54 ties, with a cell area of 566,519 um2 without the buffers, and
+twelve SRAMs. Its planned size is therefore 37,400 logic cells. The sixth layer adds
+3,784 logic cells, of which 2,090 are its cone engine, 540 its map buffer and 370 its
+ingest.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of section Floorplan from the derivative's first synthesis,
+and the macro script derives the rest from it as for the block.
+
+==========================  ===========================================================
+item                        derivation
+==========================  ===========================================================
+cell area                   566,519 um2 without the buffers that ABC inserts
+SRAM area                   12 x 416.64 x 191.34 = 956,639 um2
+core area                   (566,519 + 956,639) / 0.53 = 2,873,883 um2
+core width                  sqrt(2 x 2,873,883) = 2,397.45, rounded up to the site
+                            pitch, 2,397.60 um
+core height                 1,198.80 um, rounded up to 318 rows, 1,202.04 um
+core                        (30.24, 30.24) to (2,427.84, 1,232.28) um
+die                         (0, 0) to (2,458.08, 1,262.52) um, 3,103,375 um2
+channel                     20,265 um2 of channel logic a layer and 2,500 um2 of hold
+                            cells at 0.60 density, plus the pin keep-outs, 29 rows,
+                            109.62 um
+pair                        2 x 191.34 + 109.62 = 492.30 um
+middle band                 1,202.04 - 2 x 492.30 = 217.44 um
+gaps                        (2,397.60 - 3 x 416.64) / 4 = 286.92 um in both rows,
+                            snapped to the site pitch
+==========================  ===========================================================
+
+The north row holds layers 0 to 2 and the south row layers 3 to 5, so both rows have
+three pairs. The middle band is 87 um higher than the block's, because the core grows
+with the area while the pairs keep their height. The west edge carries 206 hit and seed
+pins over 1,262 um, 6.1 um a pin.
+
+The cluster decision has no free corner in the south row now. Its box is the strip east
+of the easternmost south pair, 282 um wide, up to the north row, and the decision words
+leave from it to the east edge. The band and the gaps hold the rest of the decision
+logic, next to recentering at the band's centre.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid of section Power grid is built over the larger core by the same script. Its
+pins stand at x = W (2k + 1) / 10 of the die width W = 2,458.08 um (245.8 to 2,212.3 um).
+The south row is 1,202 um from the pins, 87 um further than in the block, and draws
+more, since the sixth cone engine and pair sit there. Static drop grows with the current
+and the distance. From release 1.1's 0.272% at 54.6 mW, six layers at about 20% more
+power and 8% more distance come to about 0.35%, far inside the 1.6% limit, and the
+current density of the straps near the pins grows with the total current by the same
+20%. Both are measured by sign-off and by the project's current density check on the
+routed derivative.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by the scripts and settings of section Clock tree. The derivative's
+scan chains hold 5,804 flops, so with the lockup latches its tree reaches about 5,810
+register clock pins and at least 727 leaves, and branch levels of eight take these to
+91 and 12 buffers. The depth below the pin is the same as the block's, and the latency
+and skew targets are the same. The twelve SRAM clock pins form six pairs, each on a
+branch buffer of its own in its channel, with the block's lead of 1.0 ns. The bank gates,
+SRAM pairs and decision gates are found by name at any layer count.
+
+Timing budget of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of section Timing budget hold unchanged. The recentering loop reads six
+layer totals in stage 4, which adds one input to each cross-layer adder but no level of
+a tree of two-input adders (three levels for five or six inputs). Stages 3 and 7 reach
+the farthest channel end over about 700 um east-west and 500 um north-south from the
+band's centre, inside the 1.2 mm of the block's budget. The per-layer N_l is at most
+81 x 15 = 1,215, so N is at most 7,290 at six layers, inside the range up to 8,505 for
+which the reciprocal comparison is exact.

@@ -23,6 +23,12 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # synthesis maps against the slow corner, where setup binds
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# configuration: the chamber layer count, five for the block and six for the derivative.
+# The RTL takes it as the define BVTX_LAYERS; the top module and instance names are the
+# same in both.
+export BVTX_LAYERS ?= 5
+export VERILOG_DEFINES = -DBVTX_LAYERS=$(BVTX_LAYERS)
+
 # synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(BVTX_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
@@ -35,10 +41,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# The outline is the specification's, derived once from the first synthesis at the RTL
-# freeze, so that a change of synthesis settings can't move it.
-export CORE_AREA = 30.24 30.24 2256.48 1145.34
-export DIE_AREA = 0 0 2286.72 1175.58
+# The outline of each configuration is the specification's, derived once from its first
+# synthesis, so that a change of synthesis settings can't move it (flow/layers5.mk,
+# flow/layers6.mk).
+include $(FLOW_DIR)/layers$(BVTX_LAYERS).mk
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl

@@ -1,9 +1,9 @@
 FLOW_DIR_MK := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-FLOW_WORK ?= build/flow
+FLOW_WORK ?= $(BUILD)/flow
 FLOW_CORES ?= 8
 FLOW_ARGS ?=
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beaumaris_vtx/base
-FLOW_STAGE = python3 $(FLOW_DIR_MK)/stage.py --work $(FLOW_WORK) --cores $(FLOW_CORES)
+FLOW_STAGE = python3 $(FLOW_DIR_MK)/stage.py --work $(FLOW_WORK) --cores $(FLOW_CORES) --layers $(LAYERS)
 
 # Every stage restarts from the saved database of the stage before and runs again only
 # when the content of its inputs has changed.
@@ -31,7 +31,7 @@ final: route
 flow-ci: place
 	$(FLOW_STAGE) check --mode func $(FLOW_ARGS)
 	$(FLOW_STAGE) check --mode shift $(FLOW_ARGS)
-	python3 scripts/floorplan_check.py --odb $(FLOW_RESULTS)/3_place.odb
+	python3 scripts/floorplan_check.py --layers $(LAYERS) --odb $(FLOW_RESULTS)/3_place.odb
 
 flow-image: place
 	BVTX_ODB=$(FLOW_RESULTS)/3_place.odb BVTX_IMAGE=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \

@@ -90,10 +90,10 @@ proc snapshot {} {
 set ::sram_cap_limit 60.8e-15
 proc sram_outputs_near_limit {} {
   set found {}
-  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"] \
-    -filter "direction == output"]
-  if {[llength $pins] != 320} {
-    utl::error FLW 947 "[llength $pins] SRAM outputs found, 320 expected"
+  set macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
+  set pins [get_pins -of_objects $macros -filter "direction == output"]
+  if {[llength $macros] == 0 || [llength $pins] != 32 * [llength $macros]} {
+    utl::error FLW 947 "[llength $pins] SRAM outputs found on [llength $macros] SRAMs, 32 each expected"
   }
   foreach pin $pins {
     set net [get_nets -quiet -of_objects $pin]

@@ -120,9 +120,11 @@ def stage_settings(stage, config, known):
 # A stage's inputs are the saved database of the stage before, the hooks it sources, its
 # settings in config.mk and the VAR=VALUE overrides. Their digest is kept beside the
 # results, and the stage is skipped while it matches.
-def digest(stage, results, overrides):
+def digest(stage, results, overrides, layers):
     known = yaml.safe_load((FLOW_HOME / "scripts" / "variables.yaml").read_text())
     config = settings(FLOW_DIR / "config.mk")
+    for name, values in settings(FLOW_DIR / f"layers{layers}.mk").items():
+        config.setdefault(name, []).extend(values)
     hasher = hashlib.sha256()
     for line in stage_settings(stage, config, known):
         hasher.update(line.encode() + b"\n")
@@ -154,11 +156,11 @@ def sources(overrides):
     return found
 
 
-def run(stage, work, cores, overrides, force):
+def run(stage, work, cores, overrides, force, layers):
     results = work / "results" / PLATFORM / DESIGN / "base"
     logs = work / "logs" / PLATFORM / DESIGN / "base"
     stamp = results / f".{stage}.sha256"
-    wanted = digest(stage, results, overrides)
+    wanted = digest(stage, results, overrides, layers)
     outputs = [results / name for name in STAGES[stage][3]]
     if not force and stamp.exists() and stamp.read_text().strip() == wanted \
             and all(path.exists() for path in outputs):
@@ -248,10 +250,15 @@ def main():
     parser.add_argument("--sdc", help="for check: constraints in place of the mode's")
     parser.add_argument("--edit", help="for check: Tcl sourced on the placed design first")
     parser.add_argument("--db", help="for report: a result in place of 3_place.odb, such as 4_cts.odb")
+    parser.add_argument("--layers", type=int, choices=[5, 6], default=5,
+                        help="the configuration: 5 for the block, 6 for the six-layer derivative")
     arguments = parser.parse_intermixed_args()
     for item in arguments.overrides:
         if "=" not in item:
             parser.error(f"{item}: expected VAR=VALUE")
+        if item.startswith("BVTX_LAYERS="):
+            parser.error("the layer count is set by --layers")
+    arguments.overrides.insert(0, f"BVTX_LAYERS={arguments.layers}")
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
@@ -262,7 +269,8 @@ def main():
         script = {"check": "check_place.tcl", "report": "report_timing.tcl"}[arguments.stage]
         return run_script(work, arguments.cores, arguments.overrides, script, arguments.mode,
                      arguments.sdc, arguments.edit, arguments.db)
-    return run(arguments.stage, work, arguments.cores, arguments.overrides, arguments.force)
+    return run(arguments.stage, work, arguments.cores, arguments.overrides, arguments.force,
+               arguments.layers)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,11 @@
+// The chamber layer count of a configuration: five unless its design description defines
+// BVTX_LAYERS (the six-layer derivative defines 6).
+`ifndef BVTX_LAYERS
+`define BVTX_LAYERS 5
+`endif
+
 module beaumaris_vtx #(
-  parameter int LAYERS = 5
+  parameter int LAYERS = `BVTX_LAYERS
 ) (
   input  logic clk,
   input  logic rst_n,

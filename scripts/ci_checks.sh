@@ -2,8 +2,6 @@
 set -u
 cd "$(dirname "$0")/.."
 
-config=signoff/beaumaris_vtx.toml
-placed=build/flow/results/ihp-sg13g2/beaumaris_vtx/base/3_place.odb
 passed=0
 failed=0
 failures=()
@@ -31,15 +29,45 @@ rejects() {
   return 0
 }
 
-# function
-step "sign-off lock, design, bench, coverage and mutants" \
-  signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-step "four-state simulation after reset" python3 tests/fourstate/run_fourstate.py
+# the block and the six-layer derivative side by side, each with half of the cores
+configuration() {
+  local layers=$1 name build
+  case $layers in
+    5) name=beaumaris_vtx build=build ;;
+    6) name=beaumaris_vtx6 build=build/vtx6 ;;
+  esac
+  local config=signoff/$name.toml
+  local placed=$build/flow/results/ihp-sg13g2/beaumaris_vtx/base/3_place.odb
 
-# flow through global placement
-step "flow through placement with its checks" make flow-ci
-step "early sign-off on the placed database" \
-  signoff run $config --early $placed -j 8 --out build/signoff/early
+  step "$name: sign-off lock, design, bench, coverage and mutants" \
+    signoff run $config --only lock,design,bench,coverage,mutants -j 4 --out $build/signoff/ci
+  step "$name: four-state simulation after reset" \
+    python3 tests/fourstate/run_fourstate.py --layers $layers --out $build/fourstate
+  step "$name: flow through placement with its checks" make flow-ci LAYERS=$layers FLOW_CORES=4
+  step "$name: early sign-off on the placed database" \
+    signoff run $config --early $placed -j 4 --out $build/signoff/early
+  echo "$name: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
+
+mkdir -p build/ci
+configuration 5 > build/ci/beaumaris_vtx.log 2>&1 &
+block=$!
+configuration 6 > build/ci/beaumaris_vtx6.log 2>&1 &
+derivative=$!
+for job in "$block:beaumaris_vtx" "$derivative:beaumaris_vtx6"; do
+  name=${job#*:}
+  if wait ${job%%:*}; then status=0; else status=1; fi
+  cat build/ci/$name.log
+  grep -c -- "^-- pass" build/ci/$name.log > build/ci/$name.passed || true
+  passed=$((passed + $(cat build/ci/$name.passed)))
+  while read -r line; do
+    failed=$((failed + 1))
+    failures+=("${line#-- FAIL: }")
+  done < <(grep -- "^-- FAIL" build/ci/$name.log)
+  [ $status -eq 0 ] || grep -q -- "^-- FAIL" build/ci/$name.log || { failed=$((failed + 1)); failures+=("$name: exit $status"); }
+done
+
 step "floorplan check rejects a bad input" \
   rejects python3 scripts/floorplan_check.py --def tests/cases/floorplan/wrong_orientation.def
 

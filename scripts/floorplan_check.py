@@ -413,6 +413,7 @@ def run(arguments):
     report = Report()
     targets = tomllib.loads(Path(arguments.targets).read_text())
     settings = make_settings(Path(arguments.config))
+    settings.update(make_settings(Path(arguments.config).parent / f"layers{arguments.layers}.mk"))
     check_settings(report, settings, targets)
 
     db = odb.dbDatabase.create()
@@ -446,9 +447,15 @@ def main():
     source.add_argument("--odb", help="placed database")
     source.add_argument("--def", dest="def_file", help="placed DEF, read with --lef")
     parser.add_argument("--lef", action="append", help="LEF files for --def (default: the kit's and the SRAM's)")
-    parser.add_argument("--targets", default=str(ROOT / "flow" / "floorplan.toml"))
-    parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"))
+    parser.add_argument("--layers", type=int, choices=[5, 6], default=5,
+                        help="the configuration: 5 for the block, 6 for the six-layer derivative")
+    parser.add_argument("--targets", help="default: flow/floorplan.toml, or flow/floorplan6.toml at six layers")
+    parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"),
+                        help="the flow's settings, read with layers5.mk or layers6.mk beside it")
     arguments = parser.parse_args()
+    if arguments.targets is None:
+        name = "floorplan.toml" if arguments.layers == 5 else f"floorplan{arguments.layers}.toml"
+        arguments.targets = str(ROOT / "flow" / name)
 
     if odb is None:
         # odb is only importable inside OpenROAD's Python

@@ -1,8 +1,12 @@
 `timescale 1ns/1ps
 
+`ifndef BVTX_LAYERS
+`define BVTX_LAYERS 5
+`endif
+
 module fourstate_top;
 
-  localparam int LAYERS = 5;
+  localparam int LAYERS = `BVTX_LAYERS;
   localparam int MAX_WORDS = 4096;
 
   localparam int KIND_RST = 1;

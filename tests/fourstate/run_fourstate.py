@@ -6,13 +6,16 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-CASES = os.path.join("tests", "cases", "fourstate")
-
 # a case whose name starts with bad_ carries a defect, and the check must report it
 parser = argparse.ArgumentParser()
 parser.add_argument("cases", nargs="*")
+parser.add_argument("--layers", type=int, choices=[5, 6], default=5)
 parser.add_argument("--out", default=os.path.join("build", "fourstate"))
 args = parser.parse_args()
+if args.layers == 5:
+    CASES = os.path.join("tests", "cases", "fourstate")
+else:
+    CASES = os.path.join("tests", "cases", f"layers{args.layers}", "fourstate")
 
 os.chdir(ROOT)
 kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -26,7 +29,8 @@ sources = list(design["files"]) + [
 ]
 os.makedirs(args.out, exist_ok=True)
 image = os.path.join(args.out, "fourstate.vvp")
-build = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "fourstate_top", "-o", image] + sources,
+build = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", f"-DBVTX_LAYERS={args.layers}", "-s", "fourstate_top",
+                        "-o", image] + sources,
                        capture_output=True, text=True)
 if build.returncode != 0:
     print(build.stdout + build.stderr)
