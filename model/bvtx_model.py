@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 LAYERS = 5
 SEED_STREAM = LAYERS
 STREAMS = LAYERS + 1
+LAYER_RANGE = (5, 7)
 
 LATENCY = 900
 SKEW_LIMIT = 16
@@ -175,6 +176,15 @@ class Event:
     word: int = 0
     words: list = field(default_factory=list)
     killed: bool = False
+
+
+def set_layers(count):
+    global LAYERS, SEED_STREAM, STREAMS
+    if not LAYER_RANGE[0] <= count <= LAYER_RANGE[1]:
+        raise ValueError(f"LAYERS = {count} lies outside {LAYER_RANGE[0]} to {LAYER_RANGE[1]}")
+    LAYERS = count
+    SEED_STREAM = count
+    STREAMS = count + 1
 
 
 def clamp(value, low, high):

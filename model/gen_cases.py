@@ -6,6 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import bvtx_model  # noqa: E402
 from bvtx_model import (  # noqa: E402
     LAYERS, SEED_STREAM, STREAMS, CONTROL, WINDOW, MULTIPLICITY,
     LAYER_THRESHOLD, MASK0, MASK1, MASK2, EVENTS, FLAGGED, DROPPED, TURNAROUND, OVERRUNS,
@@ -22,6 +23,12 @@ RUNS = ["workload", "contract", "boundary", "map_edges", "settings", "overrun", 
         "test_mode"]
 
 KIND_RST, KIND_APB, KIND_END, KIND_PRESETN, KIND_IDLE, KIND_CHECK, KIND_TEST = 1, 2, 3, 4, 5, 6, 7
+
+
+def use_layers(count):
+    global LAYERS, SEED_STREAM, STREAMS
+    bvtx_model.set_layers(count)
+    LAYERS, SEED_STREAM, STREAMS = bvtx_model.LAYERS, bvtx_model.SEED_STREAM, bvtx_model.STREAMS
 
 
 class Builder:
@@ -675,7 +682,10 @@ def map_edges():
         b.beat(edge, 4, 1, 0, seeds[1][0], seeds[1][1], 5, rate=True)
 
     # a lone rate breach on each of the other layers, one event each
-    for layer, close in ((0, c[4]), (2, c[5]), (3, c[6])):
+    lone = [(0, c[4]), (2, c[5]), (3, c[6])]
+    if LAYERS > 5:
+        lone.append((5, c[2]))
+    for layer, close in lone:
         edge = close - 180
         while {edge - 1, edge, edge + 1, edge + 2} & b.taken[layer]:
             edge -= 3
@@ -1063,8 +1073,10 @@ def summary(case, expectation):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--layers", type=int, choices=(5, 6), default=5)
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    use_layers(args.layers)
     os.makedirs(args.out, exist_ok=True)
     names = args.names or RUNS + ["fourstate"]
     if "fourstate" in names:

@@ -46,3 +46,79 @@ mutant   change                              reason
 =======  ==================================  ==============================================
 
 The bench's runs take 1.6 s of Verilator time together.
+
+Six layers
+----------
+
+The six-layer configuration (``BVTX_LAYERS`` at 6, twelve SRAMs) runs the same nine
+bench runs on its own cases in ``tests/cases/layers6``. They are the five-layer builders
+run at six layers, with one addition: a lone rate breach on layer 5 in the event of
+``map_edges`` that has no seed, so that every layer has one. The first build at six
+layers passed every run. The RTL was not changed, and the model only takes the layer
+count.
+
+Run ``so6`` checked the six-layer configuration and run ``so5`` the five-layer one, both
+on the uncommitted working tree of ``main`` at commit 6d2c37a (the bench, model and
+six-layer cases as committed next), with the five-layer cases unchanged, each into an
+output folder of its own outside the build folder (``OUT``):
+
+.. code-block:: text
+
+   signoff run signoff/beaumaris_vtx6.toml --only lock,design,bench,coverage,mutants -j 4 --out OUT/so6
+   signoff run signoff/beaumaris_vtx.toml --only lock,design,bench,coverage,mutants -j 4 --out OUT/so5
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 21 s
+   PASS  coverage     3 of 3 items passed, 22 s
+   PASS  mutants      2 of 2 items passed, 163 s
+   figures: bench_latency_cycles=900 bench_turnaround_cycles=1117 bench_overruns=0 bench_event_cycles=1400
+   SIGNOFF PARTIAL beaumaris_vtx6 (not signed off): 5 passed
+
+===============================  ==============  ======================  ======================
+figure                           limit           five layers (so5)       six layers (so6)
+===============================  ==============  ======================  ======================
+decision latency, min and max    900 cycles      900 and 900             900 and 900
+turnaround                       at most 1,384   1,117                   1,117
+overruns in ``workload``         0               0                       0
+event period in ``workload``     1,400 cycles    1,400                   1,400
+lines covered                    90%             99.879% (826 of 827)    99.879% (826 of 827)
+branches covered                 90%             99.701% (333 of 334)    99.701% (333 of 334)
+mutants caught                   26 of 30        28 of 30                28 of 30
+control mutants caught           14 of 20        16 of 20                16 of 20
+Verilator time of the runs       40 s            1.12 s                  1.48 s
+===============================  ==============  ======================  ======================
+
+At both layer counts the bench saw 123 decision words, each at its expected edge 900
+cycles after its close. The line and branch not reached are the default arm of the status
+select in ``bvtx_config_cdc`` (line 121) at both layer counts.
+
+The five-layer run catches 16 of 20 control mutants, as release 1.1's sign-off does,
+where commit 4719056 caught 17. Commit 0d907cd moved the draw, because the decision
+clock enable now takes the registered cluster valid. Survivors 5, 90 and 93 of both runs
+and 14 of ``so5`` are those of the table above, and 103 of both runs is the former 102.
+The new survivors:
+
+=============  =========================================  ===========================================
+mutant         change                                     reason
+=============  =========================================  ===========================================
+18 (six)       bit 4 of layer 5's held ``e_save``         the recentering unit takes a layer's totals
+               inverted while no read is aligned          at the edge after the last read of a pass,
+                                                          and the next pass's first read starts from
+                                                          zero
+95 (six),      ``decision_clock_enable`` stuck at 1       closes, clusters and search ends come only
+96 (five)                                                 with a queue entry taken, which keeps the
+                                                          unit enabled. With no entry, only the time
+                                                          count moves, and due times are relative
+                                                          to it
+=============  =========================================  ===========================================
+
+The power window of the six-layer configuration is the five-layer one. Layer 0 ends
+each workload event last at both layer counts, so the closes stay at edges 2,240 to
+12,040. The bench's ``clk`` half period is 4.167 ns at the 1 ps precision (the run logs
+print 8.334 ns), which puts port edge n at 4.167 (2n + 1) ns, that is 18,672.3 and
+100,345.5 ns, rounded to 18672 and 100346.
+
+Gate-level simulation was not run at six layers, since there is no six-layer netlist.
+The four-state simulation passed on the six-layer stimulus
+(``tests/fourstate/run_fourstate.py --layers 6``), and its defect case was reported.

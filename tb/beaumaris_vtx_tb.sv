@@ -1,8 +1,15 @@
 `timescale 1ns/1ps
 
+`ifndef BVTX_LAYERS
+`define BVTX_LAYERS 5
+`endif
+`ifndef BVTX_CASES
+`define BVTX_CASES "tests/cases/"
+`endif
+
 module beaumaris_vtx_tb;
 
-  localparam int LAYERS = 5;
+  localparam int LAYERS = `BVTX_LAYERS;
   localparam int SEED_STREAM = LAYERS;
   localparam int MAX_BEATS = 131072;
   localparam int MAX_CONTROL = 1024;
@@ -160,7 +167,7 @@ module beaumaris_vtx_tb;
       $finish;
     end
     void'($value$plusargs("max_errors=%d", max_errors));
-    prefix = {"tests/cases/", test_name};
+    prefix = {`BVTX_CASES, test_name};
     beats[0] = '0;
     control[0] = '0;
     expected[0] = '0;
