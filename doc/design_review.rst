@@ -7,7 +7,16 @@ second review of the plan added cases S1 to S6. Each row gives the failing case,
 severity, the fix that the specification now carries (or the reason for none), and the
 bench run or flow run that covers it. Bench runs are named by their plusargs. The clock
 tree of release 1.1 was reviewed before it was built, from the statement of work and its
-plan alone, by working concrete cases through it (rows CT1 to CT6).
+plan alone, by working concrete cases through it (rows CT1 to CT6). The six-layer
+derivative's plan was reviewed the same way (rows D1 to D6).
+
+The cases were written for six layers, and at five layers some of them fall short of
+their rows. Where a builder names the seed stream as stream 6, the block's locked cases
+drive the seed stream or nothing instead of layer 5: the ``contract`` run's skews are 0,
+12 and 16 (DR1), its late layers arrive 18 and 21 edges after the first end of event
+(DR1, DR2), and in the ``boundary`` run's hot bin across the swap the hit meant for
+layer 5 goes to the seed stream (DR4). The derivative's cases drive them as described. The full list is in the README of
+``tests/cases``.
 
 First review
 ------------
@@ -231,3 +240,72 @@ slow corner) and the port registers' skew showed no fault.
      - minor
      - 5,371 clock pins and 672 leaves at the least.
      - tree structure of ``scripts/clock_groups.py``, route-12
+
+Six-layer derivative review
+---------------------------
+
+The plan of the derivative (*Beaumaris-VTX specification*, section Six-layer derivative)
+was reviewed from the statement of work and the specification alone, while its first
+development run was being built. The review changed the specification's text and no
+input of that run. The cases worked were the outline and the west edge's 206 hit and
+seed pins, the rows, channels and band, the recentering loop with six layer totals and
+its wires across the macro rows, the cluster decision's place, the heaviest draw against
+the five north taps at 1.25 times, the twelve SRAM clock pins' lead at both corners and
+the scan chains. These showed no fault: the outline, pair, band and gap figures, the pin
+pitch (6.1 um), the loop's seven stages in eight cycles with three adder levels, a loop
+route that crosses no SRAM, the tap places, a static drop of 0.34% to 0.40% by a
+three-region model of the straps, the strap and ring densities, the SRAM lead against the
+macros' hold at both corners with hold repair for the rest, the tree depth (727 leaves)
+and the chains of 726 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The far ends of the outer channels lie 912 um east-west and 355 um north-south
+       from the band's centre, 1,267 um, over the plan's 1.2 mm for stages 3 and 7. The
+       hit pipelines to the farthest channels (1.7 mm) had no budget.
+     - moderate
+     - The budget of these stages is the period for a buffered wire, as for every
+       register-to-register path, and each hit pipeline stage has the same budget.
+     - setup slack of the routed derivative by sign-off
+   * - D2
+     - The derivative had no power limit, and 20% over the block's 54.6 mW breaks the
+       block's 56.0 mW goal.
+     - moderate
+     - The derivative's power and clock tree power are reported beside the block's, with
+       no goal, and the drop and current density limits apply at 1.25 times its
+       measured power.
+     - sign-off power, drop and current density of the routed derivative
+   * - D3
+     - The strip east of the south row that the cluster decision is measured against was
+       not sized (281.9 x 704.7 um, 30% smaller than the block's box), and the text put
+       part of the unit at the band's centre.
+     - minor
+     - The strip's size and the unit's share of it (54%) are given. The unit is not
+       fenced, and its gates stand at the centre of what they drive.
+     - unit boxes of the flow's timing report, routed derivative
+   * - D4
+     - The sixth layer's 3,784 cells did not follow from the counts given, and the two
+       six-layer counts differed by 205.
+     - minor
+     - Both counting methods are named, with the block's count by the same method
+       (33,622).
+     - first synthesis of the derivative, run record *Six-layer derivative*
+   * - D5
+     - The derivative is 21% above the statement of work's 31,000 cells and did not say
+       so.
+     - minor
+     - The departure is stated and the planned size is corrected to 37,400 logic cells.
+     - run record *Six-layer derivative*
+   * - D6
+     - The die is 1.95:1, not 2:1.
+     - minor
+     - The rule makes the core 2:1, and the die adds the ring margin. The text says so.
+     - specification, section Floorplan of the derivative

@@ -666,17 +666,27 @@ hold at six layers as stated there.
 Size of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's first synthesis (run ``synth-6``) gives 39,902 cells: 37,406 logic cells,
+The derivative's first synthesis (run ``d6-synth``) gives 39,902 cells: 37,406 logic cells,
 2,442 buffers and 54 ties, with a cell area of 566,519 um2 without the buffers, and
-twelve SRAMs. Its planned size is therefore 37,400 logic cells. The sixth layer adds
-3,784 logic cells, of which 2,090 are its cone engine, 540 its map buffer and 370 its
-ingest.
+twelve SRAMs. These are instance counts of the synthesized database, which give 33,622
+logic cells for the block's synthesis at the same commit. The counts of section Size
+come from the synthesis statistics of run ``synth-layers`` and are 55 and 205 cells lower
+at five and six layers. The statement of work plans about 31,000 cells with twelve SRAMs.
+The derivative has the twelve SRAMs and is 21% above that count, so its planned size is
+corrected to 37,400 logic cells. Nothing was added or removed to move the count. The
+sixth layer adds 3,784 logic cells by the same counting (37,406 against 33,622).
+
+The derivative has no power limit of its own. Its power at the peak workload is
+reported beside the block's, and the static drop and current density limits are applied
+at 1.25 times that power, as for the block.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline follows the rule of section Floorplan from the derivative's first synthesis,
-and the macro script derives the rest from it as for the block.
+and the macro script derives the rest from it as for the block. The rule makes the core
+2:1 (2,397.60 x 1,202.04 um). The die adds the ring margin on each side, so it is
+1.95:1, as the block's die is 1.95:1.
 
 ==========================  ===========================================================
 item                        derivation
@@ -703,10 +713,13 @@ three pairs. The middle band is 87 um higher than the block's, because the core 
 with the area while the pairs keep their height. The west edge carries 206 hit and seed
 pins over 1,262 um, 6.1 um a pin.
 
-The cluster decision has no free corner in the south row now. Its box is the strip east
-of the easternmost south pair, 282 um wide, up to the north row, and the decision words
-leave from it to the east edge. The band and the gaps hold the rest of the decision
-logic, next to recentering at the band's centre.
+The cluster decision has no free corner in the south row now. The box that the flow's
+timing report measures it against is the strip east of the easternmost south pair, up to
+5 um below the north row (281.9 x 704.7 um, 198,700 um2, against the block's 283,700 um2),
+and the decision words leave from it to the east edge. The unit's 7,030 cells take about
+106,000 um2, 54% of the strip. The unit is not fenced, as in the block. The placer puts
+it next to the east edge and the band, and the tree builder places its clock gates at
+the centre of what they drive.
 
 Power grid of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -737,8 +750,15 @@ Timing budget of the derivative
 
 The budgets of section Timing budget hold unchanged. The recentering loop reads six
 layer totals in stage 4, which adds one input to each cross-layer adder but no level of
-a tree of two-input adders (three levels for five or six inputs). Stages 3 and 7 reach
-the farthest channel end over about 700 um east-west and 500 um north-south from the
-band's centre, inside the 1.2 mm of the block's budget. The per-layer N_l is at most
-81 x 15 = 1,215, so N is at most 7,290 at six layers, inside the range up to 8,505 for
-which the reciprocal comparison is exact.
+a tree of two-input adders (three levels for five or six inputs). The per-layer N_l is at
+most 81 x 15 = 1,215, so N is at most 7,290 at six layers, inside the range up to 8,505
+for which the reciprocal comparison is exact.
+
+Stages 3 and 7 are register to register with one period for the wire. From the band's
+centre the far ends of the outer channels lie 912 um east-west and 355 um north-south
+away, 1,267 um in all, against about 1.2 mm in the block. The budget of these stages is
+therefore the period itself, 8.333 - 0.25 = 8.08 ns for a buffered wire and its
+registers, of which a repeated Metal4 or Metal5 wire of 1.3 mm takes well under 2 ns at
+the slow corner. Each stage of the hit pipelines from the west port registers to the
+farthest channels (layers 2 and 5, about 1.7 mm from the ports) has the same budget. The
+routed derivative's setup slack judges both.

@@ -14,22 +14,13 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# power and drop at the peak workload: seven whole event periods of the sustained run,
-# from the first close to the last, without the reset, settings writes and drain
+# six-layer workload: seven event periods from the first close (edge 2240) to the last (12040)
 [power]
 from_ns = 18672
 to_ns = 100346
 
-# release 1.1: power at the peak workload, typical corner
-[[goal]]
-figure = "power_mw"
-max = 56.0
-
-[[goal]]
-figure = "clock_power_mw"
-max = 12.0
-
-# release 1.1: clk skew over every register at the slow corner by the clock check
+# the block's clock tree goal: clk skew over every register at the slow corner by the
+# clock check; power and the clock tree's power are reported, with no goal at six layers
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.40
