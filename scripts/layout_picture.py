@@ -20,9 +20,9 @@ UNIT_COLOURS = {
 
 # one hue per unit of a layer, lighter with the layer index
 LAYER_UNIT_SHADES = {
-    "u_cone": [0x08519C, 0x2171B5, 0x4292C6, 0x6BAED6, 0x9ECAE1],
-    "u_map": [0x006D2C, 0x238B45, 0x41AB5D, 0x74C476, 0xA1D99B],
-    "u_ingest": [0xA63603, 0xD94801, 0xF16913, 0xFD8D3C, 0xFDAE6B],
+    "u_cone": [0x08519C, 0x2171B5, 0x4292C6, 0x6BAED6, 0x9ECAE1, 0xC6DBEF],
+    "u_map": [0x006D2C, 0x238B45, 0x41AB5D, 0x74C476, 0xA1D99B, 0xC7E9C0],
+    "u_ingest": [0xA63603, 0xD94801, 0xF16913, 0xFD8D3C, 0xFDAE6B, 0xFDD0A2],
 }
 
 SPARE_COLOURS = [0xBCBD22, 0x393B79, 0x637939, 0x843C39, 0x7B4173]
@@ -30,7 +30,7 @@ SPARE_COLOURS = [0xBCBD22, 0x393B79, 0x637939, 0x843C39, 0x7B4173]
 OTHER_GROUPS = {
     "top level": 0x404040,
     "clock tree": 0x000000,
-    "hold buffers": 0xFF00FF,
+    "hold buffers and delay cells": 0xFF00FF,
     "repair buffers and ties": 0xA8A8A8,
     "antenna diodes": 0x5C5C00,
 }
@@ -69,7 +69,7 @@ def read_geometry(path):
                     if master_type.startswith("BLOCK"):
                         geometry.macros.append((name, master, box))
                     else:
-                        geometry.cells.append((group_of(name, master_type, source), box))
+                        geometry.cells.append((group_of(name, master, master_type, source), box))
                 elif kind == "pin" and len(fields) == 8:
                     geometry.pins.append((fields[1], fields[2], db.DBox(*map(float, fields[4:]))))
                 elif kind == "fillers" and len(fields) == 2:
@@ -85,16 +85,17 @@ def read_geometry(path):
     return geometry
 
 
-def group_of(name, master_type, source):
+def group_of(name, master, master_type, source):
     name = name.replace("\\", "")
     if name.startswith(CLOCK_PREFIXES):
         return "clock tree"
+    # hold buffers at any level and delay cells of any name, as clock_groups.py counts them
+    if re.fullmatch(r"hold\d+", name.rsplit("/", 1)[-1]) or "dlygate" in master:
+        return "hold buffers and delay cells"
     if "/" in name:
         return name.split("/")[0]
     if master_type == "CORE_ANTENNACELL":
         return "antenna diodes"
-    if re.fullmatch(r"hold\d+", name):
-        return "hold buffers"
     # repair keeps the names of the cells it resizes, so only its own numbered names count
     if source == "TIMING" and re.fullmatch(r"[a-z_]+\d+", name):
         return "repair buffers and ties"
@@ -331,6 +332,7 @@ def draw(geometry, path, width, caption, full):
     column_width = die.width() / columns
     top = die.bottom - 2.2 * margin
     swatches = {}
+    right = target.right
     for position, (group, colour, string) in enumerate(entries):
         column, row = divmod(position, rows)
         x = die.left + column * column_width
@@ -340,6 +342,7 @@ def draw(geometry, path, width, caption, full):
             swatches[group] = picture.layer(f"legend {group}", colour, frame)
         swatches[group].insert(db.DBox(x, y - 0.9 * text_size, x + 1.6 * text_size, y))
         picture.text(labels, string, x + 2.2 * text_size, y - 0.45 * text_size, text_size, 0, 1)
+        right = max(right, x + 3.2 * text_size + character * len(string))
     bottom = top - rows * pitch
 
     bar = 10 ** len(str(int(die.width() / 5))) / 10
@@ -350,7 +353,8 @@ def draw(geometry, path, width, caption, full):
     note = f"{sum(counts.values()):,} cells without the {geometry.fillers:,} fillers"
     picture.text(labels, f"{caption}, {note}" if caption else note, die.right, y - 0.15 * text_size,
                  text_size, 2, 1)
-    target = db.DBox(target.left, y - 2 * text_size, target.right, die.top + margin)
+    # the picture widens where a legend entry of the last column would be cut off
+    target = db.DBox(target.left, y - 2 * text_size, right, die.top + margin)
     picture.save(path, width, target)
 
 
