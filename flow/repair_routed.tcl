@@ -220,6 +220,64 @@ proc slew_drivers {names} {
   return $drivers
 }
 
+# weak drivers of long nets on failing paths
+# A net that leaves an SRAM channel can be far longer on the extracted wires than on the
+# global route, and repair_timing could not rebuffer it on the routed database (RSZ-0075):
+# in d6-route-1 an sg13g2_o21ai_1 in layer 5's channel drove 146 fF over the upper SRAM to
+# the cone engine, 1.7 ns, and missed setup by 0.12 ns. Each logic cell of drive 1 or 2
+# that drives over 80 fF on a path that misses setup gets a sg13g2_buf_8 beside it, which
+# takes over the net's loads. Returns the number of buffers.
+proc buffer_setup_drivers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 20 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {![regexp {^sg13g2_\w+_[12]$} $cell] || [regexp {^sg13g2_(buf|inv|dly|sdf|df|dll|lgcp|slgcp)} $cell]} continue
+      set net [get_nets -of_objects $pin]
+      set cap 0.0
+      foreach name [get_scenes] {
+        set cap [expr {max($cap, [$net capacitance [sta::find_scene $name] max])}]
+      }
+      if {$cap > 80e-15} {
+        dict set drivers [get_full_name $pin] [list [sta::sta_to_db_pin $pin] $cap]
+      }
+    }
+  }
+  set index 0
+  dict for {name entry} $drivers {
+    lassign $entry pin cap
+    set net [$pin getNet]
+    set inst [$pin getInst]
+    while {[$block findInst setup_buffer_$index] ne "NULL" || [$block findNet setup_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master setup_buffer_$index]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block setup_net_$index]
+    foreach load [$net getITerms] {
+      if {$load ne $pin} {
+        $load disconnect
+        $load connect $branch
+      }
+    }
+    foreach port [$net getBTerms] {
+      $port disconnect
+      $port connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    utl::info FLW 958 [format "%s drove %.0f fF on a failing path, buffered by setup_buffer_%d" $name \
+      [expr {$cap * 1e15}] $index]
+  }
+  return [dict size $drivers]
+}
+
 # Removing a buffer would join two routed nets, so repair only adds and resizes. The
 # SRAM outputs and enables are held to their own Liberty limits here as well.
 source $::env(BVTX_ROOT)/flow/routing_layers.tcl
@@ -271,5 +329,23 @@ if {$electrical} {
 read_extracted $database
 report_worst_slack -max
 report_worst_slack -min
+
+# A setup miss left on the new routes gets up to two more rounds, in the functional mode
+# only, while they find drivers to buffer.
+for {set round 3} {$round <= 4 && $::env(BVTX_MODE) eq "func" && [sta::worst_slack_cmd max] < 0} {incr round} {
+  snapshot
+  global_route -start_incremental
+  if {![buffer_setup_drivers]} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+  detailed_placement
+  check_placement -verbose
+  reroute $round
+  write_db $database
+  read_extracted $database
+  report_worst_slack -max
+  report_worst_slack -min
+}
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
