@@ -370,6 +370,50 @@ remove or replace some of them, so the log's sums are not used here.
      - 691,491
      - 527 (8,606 um2)
      - :doc:`clock_tree_1_1`
+   * - d6-synth
+     - 6d2c37a, ``LAYERS=6``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 566,519 without buffers
+     - none (before the tree)
+     - :doc:`derivative`
+   * - route-13
+     - 6d2c37a (routed ECO of b9d5c00's first version), 6 cores
+     - GDS
+     - +0.51 (flow, extracted)
+     - 0
+     - +0.041 (fast, flow)
+     - 0
+     - router 0
+     - 691,441
+     - 527
+     - :doc:`derivative`
+   * - d6-route-1
+     - 6d2c37a, ``LAYERS=6``, 8 cores
+     - GDS
+     - -0.118 (flow, extracted)
+     - -0.19
+     - +0.046 (fast, flow)
+     - 0
+     - router 0
+     - 762,621
+     - 616
+     - :doc:`derivative`
+   * - eco-d6
+     - b9d5c00's routed ECO, functional round, on a copy of d6-route-1's routed database
+     - routed ECO
+     - +0.13 (flow, extracted)
+     - 0
+     - +0.05 (flow)
+     - not run
+     - not run
+     - not kept
+     - not counted
+     - :doc:`derivative`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
@@ -409,5 +453,6 @@ Other records: :doc:`clock_tree` (latency, skew and hold buffers by group),
 :doc:`clock_tree_1_1` (the clock tree of release 1.1, its tries and its runs),
 :doc:`correlation` (the flow's timing against sign-off's on route-9),
 :doc:`placement_guides` (attempts to place the cluster decision in a box of its own) and
-:doc:`route_8` (the closure runs route-7 and route-8) and :doc:`route_9` (the signed-off
-run route-9, built from an empty build folder).
+:doc:`route_8` (the closure runs route-7 and route-8), :doc:`route_9` (the signed-off
+run route-9, built from an empty build folder) and :doc:`derivative` (the six-layer
+derivative's synthesis, runs and release run).

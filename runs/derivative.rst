@@ -1,0 +1,108 @@
+Six-layer derivative
+====================
+
+The derivative is the block's RTL at ``LAYERS = 6`` with twelve SRAMs, built by the same
+flow with its own outline (*Beaumaris-VTX specification*, section Six-layer derivative).
+This record gives its first synthesis and each run that decided something.
+
+First synthesis
+---------------
+
+Run ``d6-synth`` synthesized commit 6d2c37a's RTL with the flow's own settings and
+``BVTX_LAYERS = 6`` (``make synth LAYERS=6``). The counts are instances of
+``1_synth.odb``, with the buffers that ABC inserts and the ties left out, as the
+floorplan's sizing step counts them. The block's synthesis at the same commit is counted
+the same way.
+
+======================  ===========  ===========
+item                    block (5)    derivative
+======================  ===========  ===========
+all cells               35,871       39,902
+buffers                 2,202        2,442
+ties                    47           54
+logic cells             33,622       37,406
+SRAMs                   10           12
+cell area without       516,035      566,519
+buffers (um2)
+SRAM area (um2)         797,199      956,639
+======================  ===========  ===========
+
+The block's ``1_synth.odb`` is byte for byte the one that commit 4e5f915 gives, before
+the layer count became a define (the stage log's digest ``a58d38abe3ed801cf2ed`` in both
+runs), so the define changed nothing in the block.
+
+The derivative is 21% above the statement of work's 31,000 cells, and its planned size
+is corrected to 37,400 logic cells. Its outline follows from these areas.
+
+Development run d6-route-1
+--------------------------
+
+Run ``d6-route-1`` built the derivative from synthesis to GDS with ``make final LAYERS=6
+FLOW_CORES=8`` on the working tree that commit 6d2c37a holds (the flow's inputs are the
+same), while the plan review was under way. Placement put the macros, pins, scan chains
+and supply pins where the floorplan targets want them (``scripts/floorplan_check.py
+--layers 6``: 0 failed, utilization 58.1%, 5,804 scan flops in chains of 725 and 726).
+
+===========================================  ================  ======================
+figure                                       block (route-13)  derivative (d6-route-1)
+===========================================  ================  ======================
+worst setup after placement (estimate)       +0.69 ns          +0.67 ns
+``clk`` skew and mean latency, tree stage    not measured      0.337 and 2.307 ns
+global route overflow                        0                 0
+worst setup after global route               +0.21 ns          +0.20 ns
+router violations                            0                 0
+setup on the extracted wires, before the     +0.46 ns          -0.24 ns
+routed ECO
+skew on the extracted wires, before and      0.477 to 0.297 ns 0.581 to 0.289 ns
+after the routed skew repair                 (9 buffers)       (16 buffers)
+setup after the routed ECO, flow's report    +0.510 ns         -0.118 ns
+hold after the routed ECO, fast corner       +0.041 ns         +0.046 ns
+cell area                                    691,441 um2       762,621 um2
+hold buffers and delay cells                 527               616
+===========================================  ================  ======================
+
+Route-13 is the block rebuilt from the same commit in the same hour at 6 cores, for
+comparison and for the hold and picture scripts below. Its database differs from
+route-12's (setup +0.510 against +0.465 ns by the flow), because the router's result
+follows its thread count.
+
+The derivative missed setup on the extracted wires by 0.118 ns, at
+``g_layer[5].u_cone/layer_n[10]``. The path starts at layer 5's search select in the
+channel of the south-east pair, and its third cell, an ``sg13g2_o21ai_1`` in the channel
+(``g_layer[5].u_map/_526_``), drives 148 fF to the cone engine, 1.73 ns with a slew of
+2.2 ns:
+
+.. code-block:: text
+
+     1    0.148    2.209    1.730    5.342 ^ g_layer[5].u_map/_526_/Y (sg13g2_o21ai_1)
+     4    0.065    0.663    1.031    6.372 v g_layer[5].u_cone/_2614_/Y (sg13g2_nand2_2)
+   ...
+                                    -0.118   slack (VIOLATED)
+
+The placer did not put the south row's cone engines at their channels' inner ends, as
+the plan places them. The cluster decision took the band and gaps west of the middle
+south pair, and it pushed the cone engines of layers 3 to 5 east: layer 3's cone engine
+sits east of pair 4, and layer 5's lies in the band above its upper SRAM, so the
+channel's read data leave through a mouth and return over the SRAM. The global route
+read those nets far shorter than extraction did, so the tree and routing stages' repairs
+did not see the path, and the routed ECO's ``repair_timing`` could not rebuffer the net
+on the routed database (RSZ-0075, ``makeBufferedNet failed`` for this and two more
+drivers of layer 5).
+
+Trial eco-d6
+------------
+
+The routed ECO gained rounds that buffer such drivers: while setup misses on the new
+routes, each logic cell of drive 1 or 2 that drives over 80 fF on a failing path gets an
+``sg13g2_buf_8`` beside it, which takes over the net's loads, and the changed nets are
+routed again (``flow/repair_routed.tcl``, up to two rounds). Trial ``eco-d6`` ran the
+functional round again on a copy of d6-route-1's routed database with the new rounds.
+Its first round again left setup negative (-0.23 ns), and the new round buffered three
+drivers (``g_layer[5].u_cone/_2830_`` at 96 fF, ``g_layer[5].u_map/_540_`` at 154 fF and
+``_526_`` at 148 fF), after which setup was +0.13 ns and hold +0.05 ns. A first version,
+which followed only the worst path of each endpoint, buffered two of them and left
+-0.03 ns. The block's setup is positive after the second round, so the new rounds do not
+run there.
+
+The placement of the south row's cone engines is not guided, and the plan's place for
+them is not held (open item).
