@@ -382,7 +382,7 @@ remove or replace some of them, so the log's sums are not used here.
      - none (before the tree)
      - :doc:`derivative`
    * - route-13
-     - 6d2c37a (routed ECO of b9d5c00's first version), 6 cores
+     - 6d2c37a, 6 cores
      - GDS
      - +0.51 (flow, extracted)
      - 0
