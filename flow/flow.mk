@@ -53,7 +53,8 @@ flow-report: final
 flow-pictures: final
 	BVTX_ODB=$(FLOW_RESULTS)/6_final.odb BVTX_GEOMETRY=$(FLOW_WORK)/geometry.txt \
 	  BVTX_GRID_IMAGE=$(FLOW_WORK)/grid.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	test -s $(FLOW_WORK)/grid.png
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_WORK)/geometry.txt $(FLOW_WORK)/block.png \
 	  --small $(FLOW_WORK)/block_small.png --caption "$(PICTURE_CAPTION)"
 	BVTX_ODB=$(FLOW_RESULTS)/6_final.odb BVTX_TREE=$(FLOW_WORK)/clock_tree.txt \
