@@ -224,26 +224,29 @@ proc slew_drivers {names} {
 # A net that leaves an SRAM channel can be far longer on the extracted wires than on the
 # global route, and repair_timing could not rebuffer it on the routed database (RSZ-0075):
 # in d6-route-1 an sg13g2_o21ai_1 in layer 5's channel drove 146 fF over the upper SRAM to
-# the cone engine, 1.7 ns, and missed setup by 0.12 ns. Each logic cell of drive 1 or 2
-# that drives over 80 fF on a path that misses setup gets a sg13g2_buf_8 beside it, which
-# takes over the net's loads. Returns the number of buffers.
+# the cone engine, 1.7 ns, and missed setup by 0.12 ns. On each path within the routed
+# setup margin, a logic cell of drive 1 or 2 that drives over 60 fF gets a sg13g2_buf_8
+# beside it, which takes over the net's loads, and a buffer or inverter of drive 1 or 2
+# is sized to 4. Clock nets are left to the skew repair. Returns the number of edits.
 proc buffer_setup_drivers {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   set drivers [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 20 \
-      -unique_paths_to_endpoint -slack_max 0] {
+      -unique_paths_to_endpoint -slack_max $::env(BVTX_ROUTED_SETUP_MARGIN)] {
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
       set cell [get_property [get_cells -of_objects $pin] ref_name]
-      if {![regexp {^sg13g2_\w+_[12]$} $cell] || [regexp {^sg13g2_(buf|inv|dly|sdf|df|dll|lgcp|slgcp)} $cell]} continue
+      if {![regexp {^sg13g2_\w+_[12]$} $cell] || [regexp {^sg13g2_(dly|sdf|df|dll|lgcp|slgcp)} $cell]} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {[$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] eq "CLOCK"} continue
       set net [get_nets -of_objects $pin]
       set cap 0.0
       foreach name [get_scenes] {
         set cap [expr {max($cap, [$net capacitance [sta::find_scene $name] max])}]
       }
-      if {$cap > 80e-15} {
-        dict set drivers [get_full_name $pin] [list [sta::sta_to_db_pin $pin] $cap]
+      if {$cap > 60e-15} {
+        dict set drivers [get_full_name $pin] [list $db_pin $cap]
       }
     }
   }
@@ -252,6 +255,12 @@ proc buffer_setup_drivers {} {
     lassign $entry pin cap
     set net [$pin getNet]
     set inst [$pin getInst]
+    if {[regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName] -> kind]} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
+      utl::info FLW 959 [format "%s drove %.0f fF on a failing path, sized to sg13g2_%s_4" $name \
+        [expr {$cap * 1e15}] $kind]
+      continue
+    }
     while {[$block findInst setup_buffer_$index] ne "NULL" || [$block findNet setup_net_$index] ne "NULL"} {
       incr index
     }
@@ -331,14 +340,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # A setup miss left on the new routes gets up to two more rounds, in the functional mode
-# only, while they find drivers to buffer.
+# only: weak drivers of long nets first, then repair_timing on the new wires.
 for {set round 3} {$round <= 4 && $::env(BVTX_MODE) eq "func" && [sta::worst_slack_cmd max] < 0} {incr round} {
   snapshot
   global_route -start_incremental
-  if {![buffer_setup_drivers]} {
-    global_route -end_incremental -allow_congestion
-    break
-  }
+  buffer_setup_drivers
+  repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
+    -hold_margin $::env(BVTX_ROUTED_HOLD_MARGIN) -skip_buffer_removal -repair_tns 100 \
+    -match_cell_footprint -verbose
   detailed_placement
   check_placement -verbose
   reroute $round

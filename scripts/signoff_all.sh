@@ -50,8 +50,8 @@ step "worst hold by endpoint class" python3 scripts/hold_classes.py --odb $final
 step "floorplan and scan targets" python3 scripts/floorplan_check.py --layers $layers --odb $final
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+for failure in "${failures[@]}"; do
+  echo "failed: $failure"
 done
 echo "signoff $name: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
