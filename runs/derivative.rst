@@ -106,3 +106,68 @@ run there.
 
 The placement of the south row's cone engines is not guided, and the plan's place for
 them is not held (open item).
+
+Release run of b9d5c00
+----------------------
+
+``make signoff`` from a clean clone of commit b9d5c00 with an empty build folder built
+both configurations side by side at ``JOBS=14 FLOW_CORES=14`` (seven cores each), in 2 h
+04 min (23:59 to 02:04). The block's flow run is ``route-14`` and its sign-off run
+``signoff-10``; the derivative's are ``d6-route-2`` and ``d6-signoff-1``.
+
+======================================  ===========================  ===========================
+figure                                  block (signoff-10)           derivative (d6-signoff-1)
+======================================  ===========================  ===========================
+verdict                                 ``SIGNOFF PASS``, 28 passed  ``SIGNOFF FAIL``, 27 passed,
+                                                                     slack failed
+setup, ``func``, slow corner            +0.453 ns                    -0.006 ns (one endpoint)
+hold, fast corner                       +0.038 ns (``shift``)        +0.055 ns (``func``)
+setup, ``shift``                        +15.218 ns                   +13.773 ns
+``clk`` skew by sign-off                0.291 ns                     0.274 ns
+skew and mean latency by the script     0.290 and 2.586 ns           0.258 and 2.689 ns
+power, peak workload, typical corner    54.56 mW                     63.09 mW
+clock tree power                        10.26 mW                     11.17 mW
+SRAM power (typical Liberty)            24.68 mW                     29.58 mW
+static drop, worst rail                 0.272% (3.27 mV)             0.360% (4.32 mV)
+current density at 1.25 times, worst    32.0% of the allowed 70%     36.8% (Metal1)
+                                        (Metal1)
+cell area                               691,488 um2                  762,739 um2
+hold buffers and delay cells            527 (8,606 um2)              616 (10,059 um2)
+DRC, LVS, router                        0, clean, 0                  0, clean, 0
+own checks                              8 passed, latency target     all 8 passed
+                                        failed (listed miss)
+======================================  ===========================  ===========================
+
+The block's ``signoff run --release`` on the same database (``signoff-10-release``)
+read ``SIGNOFF PASS`` with 29 checks, the record matched.
+
+The derivative's one miss was ``cluster_multiplicity_q[0]`` to
+``u_cluster_decision/work_phi[8]``, the path that had +0.030 ns in d6-route-1. Its launch
+register is clocked 0.37 ns after its capture register, and its wires include a
+``sg13g2_buf_1`` over 134 fF and two ``sg13g2_nand2_1`` over 63 and 73 fF, all under the
+80 fF of the routed ECO's driver rule, which buffers only logic cells:
+
+.. code-block:: text
+
+     4    0.134    0.845    0.821    4.126 ^ place17022/X (sg13g2_buf_1)
+     1    0.073    0.470    0.394    5.106 ^ u_cluster_decision/_10119_/Y (sg13g2_nand2_1)
+     1    0.063    0.641    0.757    5.864 v u_cluster_decision/_10121_/Y (sg13g2_nand2_1)
+   ...
+                                    -0.006   slack (VIOLATED)
+
+The routed ECO's third round had buffered five drivers of layer 5 (146, 149, 96, 141 and
+139 fF) and taken setup from -0.15 to -0.01 ns, and the fourth found no driver over its
+threshold. Sign-off read the same 6 ps.
+
+Trial eco-d6b and the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The extra rounds now take drivers over 60 fF on every path within the routed setup
+margin (0.03 ns), size buffers and inverters of drive 1 or 2 to drive 4 and buffer logic
+cells, leave clock nets to the skew repair, and run ``repair_timing`` on the new wires
+after the edits (commit 186403e). Trial ``eco-d6b`` ran the route stage again on a copy
+of d6-route-2's build at seven cores with the new rounds. Its first round left -0.15 ns
+as before, the third round buffered eight drivers, and setup was +0.08 ns with hold at
++0.05 ns. The trial's skew repair ended at 0.294 ns where d6-route-2's had ended at
+0.269 ns from the same 0.581 ns, so the router's result at seven cores does not repeat
+exactly between runs, and the trial was stopped before its ``shift`` round.

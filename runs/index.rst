@@ -414,6 +414,39 @@ remove or replace some of them, so the log's sums are not used here.
      - not kept
      - not counted
      - :doc:`derivative`
+   * - route-14, signoff-10
+     - b9d5c00, ``make signoff`` from an empty build folder, both configurations
+     - sign-off, PASS (28); ``--release`` PASS (29)
+     - +0.453
+     - 0
+     - +0.038 (fast)
+     - 0
+     - 0
+     - 691,488
+     - 527 (8,606 um2)
+     - :doc:`derivative`
+   * - d6-route-2, d6-signoff-1
+     - b9d5c00, the same ``make signoff``
+     - sign-off, FAIL (slack)
+     - -0.006
+     - -0.006
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 762,739
+     - 616 (10,059 um2)
+     - :doc:`derivative`
+   * - eco-d6b
+     - 186403e's route stage on a copy of d6-route-2's build
+     - routed ECO, functional round
+     - +0.08 (flow, extracted)
+     - 0
+     - +0.05 (flow)
+     - 0
+     - not run
+     - not kept
+     - not counted
+     - :doc:`derivative`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
