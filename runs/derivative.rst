@@ -139,7 +139,8 @@ own checks                              8 passed, latency target     all 8 passe
 ======================================  ===========================  ===========================
 
 The block's ``signoff run --release`` on the same database (``signoff-10-release``)
-read ``SIGNOFF PASS`` with 29 checks, the record matched.
+read ``SIGNOFF PASS`` with 29 checks, the record matched, and ``make views LAYERS=5``
+(``views-14``) read back every view.
 
 The derivative's one miss was ``cluster_multiplicity_q[0]`` to
 ``u_cluster_decision/work_phi[8]``, the path that had +0.030 ns in d6-route-1. Its launch
@@ -166,8 +167,8 @@ The extra rounds now take drivers over 60 fF on every path within the routed set
 margin (0.03 ns), size buffers and inverters of drive 1 or 2 to drive 4 and buffer logic
 cells, leave clock nets to the skew repair, and run ``repair_timing`` on the new wires
 after the edits (commit 186403e). Trial ``eco-d6b`` ran the route stage again on a copy
-of d6-route-2's build at seven cores with the new rounds. Its first round left -0.15 ns
-as before, the third round buffered eight drivers, and setup was +0.08 ns with hold at
+of d6-route-2's build at seven cores with the new rounds. Its first round left -0.17 ns
+(d6-route-2: -0.15 ns), the third round buffered eight drivers, and setup was +0.08 ns with hold at
 +0.05 ns. The trial's skew repair ended at 0.294 ns where d6-route-2's had ended at
 0.269 ns from the same 0.581 ns, so the router's result at seven cores does not repeat
 exactly between runs, and the trial was stopped before its ``shift`` round.
