@@ -170,5 +170,6 @@ after the edits (commit 186403e). Trial ``eco-d6b`` ran the route stage again on
 of d6-route-2's build at seven cores with the new rounds. Its first round left -0.17 ns
 (d6-route-2: -0.15 ns), the third round buffered eight drivers, and setup was +0.08 ns with hold at
 +0.05 ns. The trial's skew repair ended at 0.294 ns where d6-route-2's had ended at
-0.269 ns from the same 0.581 ns, so the router's result at seven cores does not repeat
-exactly between runs, and the trial was stopped before its ``shift`` round.
+0.269 ns (and d6-route-1's at 0.289 ns), all from the same 0.581 ns on the extracted
+wires, so the routed ECO does not repeat exactly between runs. The trial was stopped
+before its ``shift`` round.
