@@ -1,8 +1,9 @@
 Beaumaris-VTX integration notes
 ===============================
 
-Beaumaris-VTX is delivered as a hard block with ten SRAMs inside. These notes say what
-the chip around it must provide. The behaviour at the ports is in *Beaumaris-VTX
+Beaumaris-VTX is delivered as a hard block with ten SRAMs inside, and as a six-layer
+derivative with twelve SRAMs (section Six-layer derivative). These notes say what the
+chip around it must provide. The behaviour at the ports is in *Beaumaris-VTX
 interface* and the budgets in *Beaumaris-VTX specification*, section Timing budget.
 
 Views
@@ -205,6 +206,8 @@ shift  clk    typ     5,371      1.651      1.541      1.744      0.203
 shift  clk    fast    5,371      1.116      1.037      1.196      0.159
 =====  =====  ======  =========  =========  =========  =========  ===========
 
+Release 1.2's block (route-15) has a mean of 2.586 ns and a skew of 0.290 ns on ``clk`` at
+the slow corner in ``func``, and the same power, drop and pin currents as route-12.
 Release 1.0's tree (route-9) had a mean of 2.937, 1.868 and 1.280 ns and a skew of 0.676,
 0.442 and 0.328 ns on ``clk`` at the slow, typical and fast corners in ``func``.
 
@@ -312,3 +315,76 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` as
 enable, at up to 30 MHz on ``clk``. ``test_mode`` must be 1 for both shift and capture.
 It opens every clock gate, moves the APB domain onto ``clk``, bypasses the reset
 synchronizers and holds the SRAMs disabled, so the SRAMs are not tested through scan.
+
+Six-layer derivative
+--------------------
+
+The derivative is integrated as the block is. Its views are built by ``make views
+LAYERS=6`` into ``build/vtx6/views`` with the same file names, and everything above holds
+for it except the figures of this section. Its figures are those of flow run
+d6-route-3 (release run of 186403e) and its sign-off run d6-signoff-2.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2,458.08 x 1,262.52 um (3.103 mm2), the core (30.24, 30.24) to (2,427.84,
+1,232.28) um. The port widths at six layers are in *Beaumaris-VTX interface*, section
+Ports.
+
+==========================================  =====  ==================================
+ports                                       side   span along the edge (um)
+==========================================  =====  ==================================
+``hit_*``, ``seed_*`` (206)                 west   y = 188.6 to 1,058.0
+``clk``, ``rst_n``                          west   y = 739.6 and 522.9, between the
+                                                   SRAM rows
+``dec_*``                                   east   y = 387.7 to 641.3
+``apb_*``, ``pclk``, ``presetn``            south  x = 30.2 to 316.3, west of the
+                                                   south SRAM row
+``scan_*``, ``test_mode``                   south  x = 2,141.3 to 2,157.6, east of
+                                                   the south SRAM row
+``VDD``, ``VSS``                            north  five pins each at x = 245.8, 737.4,
+                                                   1,229.0, 1,720.7 and 2,212.3
+==========================================  =====  ==================================
+
+Clock latency and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Late arrivals from the clock pins to the register clock pins, with each corner's
+extracted parasitics (``scripts/clock_groups.py``):
+
+=====  =====  ======  =========  =========  =========  =========  =========  ==============
+mode   clock  corner  registers  mean (ns)  min (ns)   max (ns)   skew (ns)  port registers
+                                                                             mean (ns)
+=====  =====  ======  =========  =========  =========  =========  =========  ==============
+func   clk    slow    5,523      2.645      2.533      2.821      0.288      2.602
+func   pclk   slow    284        1.644      1.540      1.674      0.134      1.638
+func   clk    typ     5,523      1.679      1.582      1.843      0.261      1.643
+func   pclk   typ     284        1.039      0.971      1.057      0.086      1.035
+func   clk    fast    5,523      1.131      1.048      1.264      0.215      1.106
+func   pclk   fast    284        0.684      0.647      0.695      0.048      0.682
+shift  clk    slow    5,807      2.648      2.533      2.821      0.288      2.640
+shift  clk    typ     5,807      1.681      1.582      1.843      0.261      1.668
+shift  clk    fast    5,807      1.131      1.048      1.264      0.215      1.120
+=====  =====  ======  =========  =========  =========  =========  =========  ==============
+
+Power
+~~~~~
+
+The derivative draws 63.10 mW at the peak workload (typical corner, 1.20 V), of
+which 29.58 mW in the SRAMs by their typical Liberty, an estimate. The supply pins are
+20 x 10 um on TopMetal2, VDD at y = 1,246.28 to 1,256.28 um and VSS at y = 1,234.28 to
+1,244.28 um.
+
+===  ========  ===========  ===========  ===========  ===========
+pin  x (um)    VDD (mA)     VDD x1.25    VSS (mA)     VSS x1.25
+===  ========  ===========  ===========  ===========  ===========
+1    245.80    10.95        13.68        11.79        14.74
+2    737.42    10.79        13.49        10.86        13.57
+3    1229.04   10.83        13.54        10.65        13.31
+4    1720.65   9.82         12.28        10.02        12.52
+5    2212.27   10.19        12.73        9.27         11.59
+all            52.58        65.73        52.58        65.73
+===  ========  ===========  ===========  ===========  ===========
+
+The grid takes 0.452% (5.43 mV) of VDD and 0.351% (4.21 mV) of VSS at 1.25 times the workload's power, with the five pins of each
+net held at one voltage, so the chip's trunk may drop at most 1.55% (18.6 mV) on VDD and 1.65% (19.8 mV) on VSS at 65.7 mA per net up to the pins.

@@ -1,6 +1,95 @@
 Beaumaris-VTX release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the six-layer derivative, the size that the statement of work plans,
+with twelve SRAMs, as a second configuration of the same RTL beside the five-layer
+block (*Beaumaris-VTX specification*, section Six-layer derivative). Its release run was ``make signoff`` from a clean checkout of
+commit 186403e with an empty build folder, which built both configurations side by side
+at 14 jobs, seven each, in 2 h 25 min. The block's sign-off run ``signoff-11`` (flow run
+``route-15``) and the derivative's ``d6-signoff-2`` (flow run ``d6-route-3``) both read
+``SIGNOFF PASS`` with 28 checks. On the block's database ``signoff run --release`` read
+``SIGNOFF PASS`` with 29 checks and ``make views`` read back every view. On the
+derivative's, ``signoff run --release`` and ``make views`` had not finished when this
+was written. The project's own checks passed on both databases, except the block's clock tree
+latency target, which stays open in ``signoff/pending``. An earlier release run, of b9d5c00, signed off the block and left the
+derivative 6 ps short of setup at the cluster decision, which led to the routed ECO's
+widened rounds (run record *Six-layer derivative*).
+
+What changed
+~~~~~~~~~~~~
+
+* The top's ``LAYERS`` default is the define ``BVTX_LAYERS`` (5 unless defined), because
+  neither sign-off nor the testbench may override a parameter. The block's synthesized
+  netlist is byte for byte release 1.1's (run record *Six-layer derivative*). This is the
+  only change to the RTL.
+* The derivative has its own design description (``designs/beaumaris_vtx6.json``),
+  sign-off configuration with the specification's six-layer limits, outline
+  (``flow/layers6.mk``), floorplan targets (``flow/floorplan6.toml``), bench cases
+  (``tests/cases/layers6``), build folder (``build/vtx6``) and records. The model, the
+  case generator, the testbench and the four-state check take the layer count, and the
+  block's cases regenerate byte for byte.
+* ``make LAYERS=6`` builds the derivative. ``make signoff``, ``release`` and ``views``
+  build both configurations side by side, and CI checks both.
+* The routed ECO finds the SRAM outputs by query (it had counted 320), and a setup miss
+  left on the new routes gets up to two more rounds that buffer weak drivers of long
+  nets on failing paths (``flow/repair_routed.tcl``). These rounds do not run on the
+  block, whose setup is positive after the second round.
+* ``scripts/hold_classes.py`` reports the worst hold by endpoint class (SRAM inputs,
+  scan paths, register to register, output ports) in each mode and corner, as a step of
+  ``make signoff``.
+* The block picture counts hold buffers and delay cells as ``scripts/clock_groups.py``
+  does. Release 1.1's picture counted only the 128 cells named ``hold<N>`` at the top
+  level, where the run table counted 527.
+* The README's tables give the supply current density of each release.
+
+Figures
+~~~~~~~
+
+The block from route-15 and signoff-11, the derivative from d6-route-3 and d6-signoff-2,
+both of the release run of 186403e. Skew and latency by the script are
+``scripts/clock_groups.py``'s at the slow corner, and hold by class is
+``scripts/hold_classes.py``'s at the fast corner.
+
+=======================================  ====================  ====================  ====================
+figure                                   release 1.1 block     release 1.2 block     derivative
+=======================================  ====================  ====================  ====================
+setup, ``func``, slow corner             +0.465 ns             +0.453 ns             +0.152 ns
+hold, fast corner                        +0.030 ns             +0.038 ns             +0.047 ns
+hold owner (worst class)                 not reported          register to register  SRAM inputs
+                                                               and scan paths
+``clk`` skew by sign-off                 0.306 ns              0.291 ns              0.294 ns
+skew, mean latency by the script         0.287, 2.593 ns       0.290, 2.586 ns       0.288, 2.645 ns
+power, peak workload                     54.56 mW              54.56 mW              63.10 mW
+clock tree power                         10.26 mW              10.26 mW              11.17 mW
+static drop, worst rail                  0.272%                0.272%                0.362%
+current density at 1.25 times            not recorded          32.0% of the 70%      37.1% of the 70%
+hold buffers and delay cells             527 (8,606 um2)       527 (8,606 um2)       616 (10,059 um2)
+cell area                                691,491 um2           691,488 um2           762,879 um2
+die area                                 2,688,222 um2         2,688,222 um2         3,103,375 um2
+=======================================  ====================  ====================  ====================
+
+The block's power, drop and hold buffers are those of release 1.1, and its timing
+differs by up to 12 ps, because the routed skew repair ended at another point. In the
+derivative the routed ECO's extra rounds buffered ten drivers and sized three
+buffers, and took setup on the new wires from -0.12 to +0.15 ns.
+
+What stayed open
+~~~~~~~~~~~~~~~~
+
+* The block's mean latency target of 2.0 ns stays missed (2.586 ns), with its three
+  attempts in ``signoff/pending``.
+* The derivative's south cone engines are not placed where the plan puts them, and its
+  setup closes through the routed ECO's extra rounds. Placement guides were not tried.
+* ``make signoff`` ran at 186403e. The records, the pictures, ``runs/signoff.csv`` as
+  the release run wrote it, and documents landed after it. The derivative's ``--release``
+  run and views had not finished when this was written, and the release is not tagged.
+* The block's bench cases fall short of some of their descriptions at five layers
+  (README of ``tests/cases``), and two mutants survive at six layers.
+* The routed skew repair does not repeat exactly from run to run.
+
 Release 1.1
 -----------
 

@@ -173,3 +173,44 @@ of d6-route-2's build at seven cores with the new rounds. Its first round left -
 0.269 ns (and d6-route-1's at 0.289 ns), all from the same 0.581 ns on the extracted
 wires, so the routed ECO does not repeat exactly between runs. The trial was stopped
 before its ``shift`` round.
+
+Release run of 186403e
+----------------------
+
+``make signoff`` from a clean clone of commit 186403e with an empty build folder built
+both configurations side by side at ``JOBS=14 FLOW_CORES=14`` in 2 h 25 min (02:15 to
+04:40). The block's flow run is ``route-15`` and its sign-off run ``signoff-11``; the
+derivative's are ``d6-route-3`` and ``d6-signoff-2``. Both read ``SIGNOFF PASS`` with 28
+checks. ``signoff run --release`` on the block's database (``signoff-11-release``) read
+``SIGNOFF PASS`` with 29 checks, the record matched, and ``make views LAYERS=5``
+(``views-15``) read back every view. The derivative's ``--release`` run and views had not
+finished when this was written.
+
+======================================  ===========================  ===========================
+figure                                  block (signoff-11)           derivative (d6-signoff-2)
+======================================  ===========================  ===========================
+setup, ``func``, slow corner            +0.453 ns                    +0.152 ns
+hold, fast corner                       +0.038 ns (``shift``)        +0.047 ns (``func``)
+setup, ``shift``                        +15.218 ns                   +13.755 ns
+``clk`` skew by sign-off                0.291 ns                     0.294 ns
+skew and mean latency by the script     0.290 and 2.586 ns           0.288 and 2.645 ns
+power, peak workload, typical corner    54.56 mW                     63.10 mW
+clock tree power                        10.26 mW                     11.17 mW
+static drop, worst rail                 0.272% (3.27 mV)             0.362% (4.34 mV)
+current density at 1.25 times, worst    32.0% of the allowed 70%     37.1% (Metal1)
+                                        (Metal1)
+cell area                               691,488 um2                  762,879 um2
+hold buffers and delay cells            527 (8,606 um2)              616 (10,059 um2)
+DRC, LVS, router                        0, clean, 0                  0, clean, 0
+own checks                              8 passed, latency target     all 9 passed
+                                        failed (listed miss)
+======================================  ===========================  ===========================
+
+The block's flow and sign-off figures are those of route-14 and signoff-10 to the
+picoseconds, since the new rounds do not run on it. The derivative's routed ECO repaired
+the skew from 0.581 to 0.289 ns, its second round left setup at -0.12 ns, and the third
+round buffered ten drivers (eight of layer 5's search path and two of the cluster
+decision) and sized three buffers (``place17022`` at 134 fF among them), which took setup
+to +0.15 ns. No fourth round was needed. The worst hold by class is the SRAM inputs'
+(+0.047 ns at ``g_layer[5].u_map/u_sram1`` ``A_ADDR[3]``, fast corner), then register to
+register (+0.063 ns) and scan paths (+0.064 ns).

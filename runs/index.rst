@@ -447,6 +447,28 @@ remove or replace some of them, so the log's sums are not used here.
      - not kept
      - not counted
      - :doc:`derivative`
+   * - route-15, signoff-11
+     - 186403e, ``make signoff`` from an empty build folder, both configurations
+     - sign-off, PASS (28); ``--release`` PASS (29); views read back
+     - +0.453
+     - 0
+     - +0.038 (fast)
+     - 0
+     - 0
+     - 691,488
+     - 527 (8,606 um2)
+     - :doc:`derivative`
+   * - d6-route-3, d6-signoff-2
+     - 186403e, the same ``make signoff``
+     - sign-off, PASS (28)
+     - +0.152
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 762,879
+     - 616 (10,059 um2)
+     - :doc:`derivative`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
