@@ -12,8 +12,12 @@ at 14 jobs, seven each, in 2 h 25 min. The block's sign-off run ``signoff-11`` (
 ``route-15``) and the derivative's ``d6-signoff-2`` (flow run ``d6-route-3``) both read
 ``SIGNOFF PASS`` with 28 checks. On the block's database ``signoff run --release`` read
 ``SIGNOFF PASS`` with 29 checks and ``make views`` read back every view. On the
-derivative's, ``signoff run --release`` and ``make views`` had not finished when this
-was written. The project's own checks passed on both databases, except the block's clock tree
+derivative's, ``signoff run --release`` read ``SIGNOFF PASS`` with 29 checks, but ``make
+views LAYERS=6`` failed its read-back: in a top, the timing models give ``scan_in[6]``
+setup slacks 0.6 to 1.5 ns above flat timing at every corner. That input starts a scan
+chain at an APB register clocked by ``pclk``, whose path from the port is bounded by a
+``set_max_delay`` that the models do not carry. The release bars are therefore not met,
+and release 1.2 is not tagged. The project's own checks passed on both databases, except the block's clock tree
 latency target, which stays open in ``signoff/pending``. An earlier release run, of b9d5c00, signed off the block and left the
 derivative 6 ps short of setup at the cluster decision, which led to the routed ECO's
 widened rounds (run record *Six-layer derivative*).
@@ -83,9 +87,10 @@ What stayed open
   attempts in ``signoff/pending``.
 * The derivative's south cone engines are not placed where the plan puts them, and its
   setup closes through the routed ECO's extra rounds. Placement guides were not tried.
+* The derivative's views fail their read-back at ``scan_in[6]`` (timing models 0.6 to
+  1.5 ns optimistic against flat timing), so the release is not tagged.
 * ``make signoff`` ran at 186403e. The records, the pictures, ``runs/signoff.csv`` as
-  the release run wrote it, and documents landed after it. The derivative's ``--release``
-  run and views had not finished when this was written, and the release is not tagged.
+  the release run wrote it, and documents landed after it.
 * The block's bench cases fall short of some of their descriptions at five layers
   (README of ``tests/cases``), and two mutants survive at six layers.
 * The routed skew repair does not repeat exactly from run to run.

@@ -183,8 +183,22 @@ both configurations side by side at ``JOBS=14 FLOW_CORES=14`` in 2 h 25 min (02:
 derivative's are ``d6-route-3`` and ``d6-signoff-2``. Both read ``SIGNOFF PASS`` with 28
 checks. ``signoff run --release`` on the block's database (``signoff-11-release``) read
 ``SIGNOFF PASS`` with 29 checks, the record matched, and ``make views LAYERS=5``
-(``views-15``) read back every view. The derivative's ``--release`` run and views had not
-finished when this was written.
+(``views-15``) read back every view. The derivative's ``--release`` run (``d6-signoff-2-release``) read ``SIGNOFF PASS``
+with 29 checks. Its views (``views-d6``) failed the read-back with three mismatches, one
+for each corner's timing model in a top:
+
+.. code-block:: text
+
+   FAIL slow model in a top: scan_in[6] setup slack 2.6317 against 1.1571, limit 1.0 ps
+   FAIL typ model in a top: scan_in[6] setup slack 3.5566 against 2.6180, limit 1.0 ps
+   FAIL fast model in a top: scan_in[6] setup slack 4.0575 against 3.4351, limit 1.0 ps
+
+Chain 6 of the derivative starts at ``u_apb_regs/applied_settings[57]``, a ``pclk``
+register, and its path from ``scan_in[6]`` (timed on ``clk``) is bounded by the
+``set_max_delay`` of the clock crossings, which the models written by
+``write_timing_model`` do not carry. The block's chains start on ``clk`` registers, and
+its views read back clean. The stand-alone constraints of the derivative matched to
+0.0 ps in every mode and corner.
 
 ======================================  ===========================  ===========================
 figure                                  block (signoff-11)           derivative (d6-signoff-2)

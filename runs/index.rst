@@ -460,7 +460,7 @@ remove or replace some of them, so the log's sums are not used here.
      - :doc:`derivative`
    * - d6-route-3, d6-signoff-2
      - 186403e, the same ``make signoff``
-     - sign-off, PASS (28)
+     - sign-off, PASS (28); ``--release`` PASS (29); views fail read-back at ``scan_in[6]``
      - +0.152
      - 0
      - +0.047 (fast)
