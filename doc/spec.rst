@@ -428,8 +428,11 @@ shifts on ``clk``. Both resets are held asserted while ``test_mode`` changes. Wh
 are held off, and the reset synchronizers are bypassed by ``rst_n`` and ``presetn``.
 Capture runs with ``test_mode`` 1 and ``scan_en`` 0 and is timed in the ``shift``
 constraints, which leave ``scan_en`` free. Full scan is inserted after synthesis in
-eight chains stitched by location. No chain ends on a synchronizer's first stage. The
-scan ports stand in the RTL with ``scan_out`` tied low.
+eight chains stitched by location. No chain ends on a synchronizer's first stage. Each
+chain starts and ends on a flop clocked straight from ``clk``, so that ``scan_in`` and
+``scan_out`` are timed in the core domain in ``func``: a timing model does not carry the
+bound on a clock crossing behind a port. The scan ports stand in the RTL with
+``scan_out`` tied low.
 
 Clock gates stand in front of each layer's cone engine, the recentering unit, the
 cluster decision and each of its four record banks, the seed buffer and the register

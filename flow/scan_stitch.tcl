@@ -1,8 +1,9 @@
 # scan chains by location
 # The flops are ordered along a Hilbert curve over the core and cut into equal chains,
-# so each chain covers one compact region. Each chain ends on a flop clocked straight
-# from clk, so scan_out is timed in the core domain in functional mode, and never on a
-# synchronizer's first stage, whose output must reach only the second stage.
+# so each chain covers one compact region. Each chain starts and ends on a flop clocked
+# straight from clk, so scan_in and scan_out are timed in the core domain in functional
+# mode. No chain ends on a synchronizer's first stage, whose output must reach only the
+# second stage.
 # The APB domain is clocked through the test clock mux in shift, on a tree of its own,
 # so its flops form one segment, with a lockup latch at each end.
 set block [ord::get_db_block]
@@ -147,6 +148,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set tail [lindex $members $index]
   set members [concat [lreplace $members $index $index] [list $tail]]
+
+  # move the first flop clocked straight from clk to the start, so that scan_in is timed
+  # in the core domain too: a timing model does not carry the bound on the clock crossing
+  # behind it. A chain that starts so already keeps its order.
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    if {[clock_root [lindex $members $index]] eq "clk"} break
+  }
+  if {$index == [llength $members] - 1} {
+    utl::error FLW 923 "scan chain $chain holds no flop clocked from clk to start it"
+  }
+  if {$index > 0} {
+    set head [lindex $members $index]
+    set members [concat [list $head] [lreplace $members $index $index]]
+    puts "scan: chain $chain starts on [$head getName], moved ahead of $index flops of the pclk domain"
+  }
 
   # scan_in to the first flop
   set port [$block findBTerm "scan_in\[$chain\]"]

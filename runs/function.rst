@@ -119,6 +119,9 @@ each workload event last at both layer counts, so the closes stay at edges 2,240
 print 8.334 ns), which puts port edge n at 4.167 (2n + 1) ns, that is 18,672.3 and
 100,345.5 ns, rounded to 18672 and 100346.
 
-Gate-level simulation was not run at six layers, since there is no six-layer netlist.
+Runs ``so6`` and ``so5`` had no six-layer netlist, so they ran no gate-level simulation
+at six layers. Sign-off's gate-level check then ran in the release run of 186403e
+(d6-signoff-2): all nine runs passed on the six-layer synthesis netlist and on the
+routed netlist, each from three random starts and from all ones.
 The four-state simulation passed on the six-layer stimulus
 (``tests/fourstate/run_fourstate.py --layers 6``), and its defect case was reported.
