@@ -104,7 +104,15 @@ proc balance_clock_tree {target steps} {
   foreach pin $pins {
     set ancestors([get_full_name $pin]) {}
   }
+  # by name: the array's keys are object handles, which follow memory addresses, and the
+  # candidates' order breaks ties between steps of equal cost, so in key order two runs
+  # from the same database took different steps
+  set named {}
   foreach inst [array names behind] {
+    lappend named [list [$inst getName] $inst]
+  }
+  foreach entry [lsort -index 0 $named] {
+    set inst [lindex $entry 1]
     if {[info exists frozen($inst)]} continue
     foreach pin $behind($inst) {
       lappend ancestors([get_full_name $pin]) $inst
