@@ -228,3 +228,42 @@ decision) and sized three buffers (``place17022`` at 134 fF among them), which t
 to +0.15 ns. No fourth round was needed. The worst hold by class is the SRAM inputs'
 (+0.047 ns at ``g_layer[5].u_map/u_sram1`` ``A_ADDR[3]``, fast corner), then register to
 register (+0.063 ns) and scan paths (+0.064 ns).
+
+Scan chain heads (commit 0d14986)
+---------------------------------
+
+The stitch now moves the first flop of a chain that is clocked straight from ``clk`` to
+the chain's head, where a ``pclk`` flop stood there, so that every ``scan_in`` is timed in
+the core domain in ``func`` (``flow/scan_stitch.tcl``). The place stage was run again on
+copies of the release run of 186403e's floorplans, at seven cores. The block's
+``3_place.odb`` is byte for byte route-15's, since none of its chains started on a
+``pclk`` flop. The derivative's chain 6 now starts on ``u_event_control/copy_q[76]``,
+moved ahead of 17 APB flops, with two lockup latches where it had one, and the scan
+flush (``tests/scan/scan_flush.py``) on that placed database shifted a pattern through
+all eight chains (5,804 flops).
+
+Repeatability of the routed skew repair (commit 57517ad)
+--------------------------------------------------------
+
+The skew repair takes the candidate steps in the order of the tree buffers, and keeps
+the first of several steps of equal cost. That order was the order of a Tcl array's keys,
+which are the buffers' object handles, and these follow memory addresses, so it changed
+from session to session. The buffers are now taken in name order
+(``flow/clock_skew_eco.tcl``). Trial ``skew-repeat`` ran the repair alone in separate
+sessions on the derivative's routed database of the release run of 186403e
+(``5_2_route.odb`` with its ``func`` parasitics, target 0.12 ns, up to 25 steps), at two
+threads:
+
+=================  ===========================================================
+script             steps
+=================  ===========================================================
+before the fix     two sessions: the same three steps, then at equal cost one
+                   took ``clkbuf_regs_1_clk`` and the other
+                   ``clkbuf_4_1__f_decision_clk_regs``; they ended at 0.249 ns
+                   after six and seven steps, with five and six buffers resized
+after the fix      four sessions: the same seven steps and the same six buffers,
+                   0.288 to 0.249 ns
+=================  ===========================================================
+
+This accounts for the repair ending at 0.289, 0.269 and 0.294 ns in three runs that
+began from the same 0.581 ns: their step 1 was a tie taken two ways.
