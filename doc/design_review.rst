@@ -274,7 +274,8 @@ and the chains of 726 flops.
      - moderate
      - The budget of these stages is the period for a buffered wire, as for every
        register-to-register path, and each hit pipeline stage has the same budget.
-     - setup slack of the routed derivative by sign-off, d6-signoff-2 (+0.152 ns)
+     - setup slack of the routed derivative by sign-off, d6-signoff-3 (+0.053 ns; +0.152 ns
+       in d6-signoff-2)
    * - D2
      - The derivative had no power limit, and 20% over the block's 54.6 mW breaks the
        block's 56.0 mW goal.
@@ -282,8 +283,8 @@ and the chains of 726 flops.
      - The derivative's power and clock tree power are reported beside the block's, with
        no goal, and the drop and current density limits apply at 1.25 times its
        measured power.
-     - sign-off power (63.10 mW), drop (0.362%) and the current density check (37.1%
-       of the allowed 70%), d6-signoff-2
+     - sign-off power (62.84 mW), drop (0.283%) and the current density check (32.2%
+       of the allowed 70%), d6-signoff-3
    * - D3
      - The strip east of the south row that the cluster decision is measured against was
        not sized (281.9 x 704.7 um, 30% smaller than the block's box), and the text put
@@ -291,7 +292,7 @@ and the chains of 726 flops.
      - minor
      - The strip's size and the unit's share of it (54%) are given. The unit is not
        fenced, and its gates stand at the centre of what they drive.
-     - block picture of d6-route-3 (``doc/images/block6.png``); the unit spreads over
+     - block picture of d6-route-4 (``doc/images/block6.png``); the unit spreads over
        the south half, see the run record *Six-layer derivative*
    * - D4
      - The sixth layer's 3,784 cells did not follow from the counts given, and the two

@@ -64,9 +64,10 @@ inputs must keep it as slack. With the chip's derates the outputs read pessimist
 instead, by 5% of the reference pin's latency (69 to 156 ps at the slow corner, measured
 on the clock tree database of route-7 with placement estimates).
 
-The largest allowances on route-12's routed database (``make views``, run views-12) are
-588 ps of setup (``hit_eta[27]``) and 315 ps of hold (``scan_in[4]``) at the slow corner,
-345 and 193 ps at the typical one and 213 and 127 ps at the fast one. On route-9's (run
+The largest allowances on route-16's routed database (release 1.2, ``make views``, run
+views-16) are 587 ps of setup (``hit_eta[27]``) and 313 ps of hold (``scan_in[4]``) at the
+slow corner, 345 and 192 ps at the typical one and 213 and 126 ps at the fast one
+(route-12, release 1.1: 588 and 315 ps at the slow corner). On route-9's (run
 views-9, release 1.0) they were 513 and 341 ps at the slow corner.
 
 Port constraints at the chip level
@@ -187,52 +188,52 @@ Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The clock latencies below are late arrivals from the block's clock pins to the register
-clock pins, on the routed database of route-12 (release 1.1) with each corner's extracted
-parasitics (``scripts/clock_groups.py``). The chip must balance its own clock to the block's mean
-port register latency, against which the port budgets of *Beaumaris-VTX specification*,
-section Timing budget, are counted.
+clock pins, on the routed database of route-16 (release 1.2) with each corner's extracted
+parasitics and the SDC's derates (``scripts/clock_groups.py``). The chip must balance its
+own clock to the block's mean port register latency, against which the port budgets of
+*Beaumaris-VTX specification*, section Timing budget, are counted.
 
 =====  =====  ======  =========  =========  =========  =========  ===========
 mode   clock  corner  registers  mean (ns)  min (ns)   max (ns)   skew (ns)
 =====  =====  ======  =========  =========  =========  =========  ===========
-func   clk    slow    5,088      2.593      2.422      2.709      0.287
-func   clk    typ     5,088      1.653      1.549      1.744      0.195
-func   clk    fast    5,088      1.116      1.037      1.196      0.159
+func   clk    slow    5,088      2.596      2.451      2.741      0.290
+func   clk    typ     5,088      1.655      1.532      1.757      0.225
+func   clk    fast    5,088      1.117      1.025      1.195      0.170
 func   pclk   slow    283        1.646      1.534      1.760      0.226
 func   pclk   typ     283        1.040      0.965      1.110      0.145
 func   pclk   fast    283        0.684      0.641      0.727      0.086
-shift  clk    slow    5,371      2.588      2.388      2.709      0.321
-shift  clk    typ     5,371      1.651      1.541      1.744      0.203
-shift  clk    fast    5,371      1.116      1.037      1.196      0.159
+shift  clk    slow    5,371      2.591      2.388      2.741      0.353
+shift  clk    typ     5,371      1.653      1.532      1.757      0.225
+shift  clk    fast    5,371      1.116      1.025      1.195      0.170
 =====  =====  ======  =========  =========  =========  =========  ===========
 
-Release 1.2's block (route-15) has a mean of 2.586 ns and a skew of 0.290 ns on ``clk`` at
-the slow corner in ``func``, and the same power, drop and pin currents as route-12.
-Release 1.0's tree (route-9) had a mean of 2.937, 1.868 and 1.280 ns and a skew of 0.676,
-0.442 and 0.328 ns on ``clk`` at the slow, typical and fast corners in ``func``.
+Release 1.1's block (route-12) had a mean of 2.593 ns and a skew of 0.287 ns on ``clk``
+at the slow corner in ``func``. Release 1.0's tree (route-9) had a mean of 2.937, 1.868
+and 1.280 ns and a skew of 0.676, 0.442 and 0.328 ns on ``clk`` at the slow, typical and
+fast corners in ``func``.
 
 In ``shift`` the APB registers are clocked from ``clk`` through the test clock mux, so
 ``clk`` reaches every register. The registers at the ports (227 on ``clk``, 153 on
-``pclk`` in ``func``) have a mean of 2.614, 1.650 and 1.108 ns on ``clk`` and 1.582,
+``pclk`` in ``func``) have a mean of 2.597, 1.640 and 1.101 ns on ``clk`` and 1.582,
 1.000 and 0.659 ns on ``pclk`` at the slow, typical and fast corners.
 
 Port timing
 ~~~~~~~~~~~
 
-Worst port slacks of route-12 under the committed constraints, with each corner's
-extracted parasitics and propagated clocks (``make views``, run views-12, the port tables
+Worst port slacks of route-16 under the committed constraints, with each corner's
+extracted parasitics and propagated clocks (``make views``, run views-16, the port tables
 it writes for the stand-alone constraints). Setup is given at the slow corner and hold at the fast
 one, where each is worst.
 
 ==========================  ===================  ===================  ===================  ===================
 ports                       setup, func (ns)     hold, func (ns)      setup, shift (ns)    hold, shift (ns)
 ==========================  ===================  ===================  ===================  ===================
-``hit_*``, ``seed_*``       2.131                0.031                20.436               0.030
-``dec_*``                   1.754                0.228                20.949               0.228
-``apb_*``, ``presetn``      6.719                0.156                17.835               0.131
-``scan_in``, ``scan_en``    2.117                0.156                15.849               0.156
-``scan_out``                2.199                0.195                21.394               0.196
-``rst_n``                   4.917                0.159                18.440               0.159
+``hit_*``, ``seed_*``       2.104                0.041                20.409               0.041
+``dec_*``                   1.743                0.237                20.938               0.237
+``apb_*``, ``presetn``      6.719                0.156                17.832               0.139
+``scan_in``, ``scan_en``    2.093                0.146                15.900               0.146
+``scan_out``                2.224                0.205                21.419               0.205
+``rst_n``                   4.914                0.171                18.414               0.171
 ==========================  ===================  ===================  ===================  ===================
 
 Settings
@@ -251,8 +252,9 @@ pins span y = 1,159.34 to 1,169.34 um and the VSS pins y = 1,147.34 to 1,157.34 
 the north die edge at 1,175.58 um. The pins of both nets are centred at the same x.
 
 The currents below are static currents at the peak workload (typical corner, 1.20 V,
-54.56 mW), from sign-off run ``signoff-9`` on the routed database of ``route-12``, the
-signed-off database of release 1.1 (``scripts/power_tables.py``). Release 1.0 drew 55.0 mA
+54.53 mW), from sign-off run ``signoff-12`` on the routed database of ``route-16``, the
+signed-off database of release 1.2 (``scripts/power_tables.py``). Release 1.1's
+(route-12, 54.56 mW) were within 0.03 mA of these at every pin. Release 1.0 drew 55.0 mA
 per net at 66.00 mW. They rest on the SRAM Liberty's power, which is an estimate (run
 record *Power at the peak workload*, section SRAM power).
 
@@ -261,15 +263,15 @@ pin  x (um)    VDD (mA)     VDD x1.25    VSS (mA)     VSS x1.25
 ===  ========  ===========  ===========  ===========  ===========
 1    228.67    9.46         11.82        9.45         11.81
 2    686.01    9.49         11.86        9.35         11.68
-3    1143.36   8.93         11.17        9.92         12.41
-4    1600.70   9.45         11.82        8.32         10.40
-5    2058.04   8.13         10.17        8.43         10.53
-all            45.47        56.83        45.47        56.83
+3    1143.36   8.93         11.16        9.92         12.40
+4    1600.70   9.45         11.81        8.31         10.39
+5    2058.04   8.13         10.16        8.42         10.53
+all            45.44        56.81        45.45        56.81
 ===  ========  ===========  ===========  ===========  ===========
 
 The specification limits the static drop to 2% per rail at 1.25 times the peak
 workload's power, and the chip's trunk adds its own drop to the block's. The block's
-grid takes 0.340% (4.08 mV) of VDD and 0.309% (3.71 mV) of VSS at that power, with the
+grid takes 0.340% (4.08 mV) of VDD and 0.309% (3.70 mV) of VSS at that power, with the
 five pins of each net held at one voltage. The chip's trunk therefore may drop at most
 1.66% (19.9 mV) on VDD and 1.69% (20.3 mV) on VSS up to the pins at 56.8 mA per net. A
 trunk that holds the five pins of a net at different voltages shifts current between
@@ -322,7 +324,8 @@ Six-layer derivative
 The derivative is integrated as the block is. Its views are built by ``make views
 LAYERS=6`` into ``build/vtx6/views`` with the same file names, and everything above holds
 for it except the figures of this section. Its figures are those of flow run
-d6-route-3 (release run of 186403e) and its sign-off run d6-signoff-2.
+d6-route-4 (release run of 57517ad, release 1.2), its sign-off run d6-signoff-3 and its
+views run d6-views-4. The pin spans are the same in d6-route-3 and d6-route-4.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -350,27 +353,31 @@ Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Late arrivals from the clock pins to the register clock pins, with each corner's
-extracted parasitics (``scripts/clock_groups.py``):
+extracted parasitics and the SDC's derates (``scripts/clock_groups.py``):
 
 =====  =====  ======  =========  =========  =========  =========  =========  ==============
 mode   clock  corner  registers  mean (ns)  min (ns)   max (ns)   skew (ns)  port registers
                                                                              mean (ns)
 =====  =====  ======  =========  =========  =========  =========  =========  ==============
-func   clk    slow    5,523      2.645      2.533      2.821      0.288      2.602
-func   pclk   slow    284        1.644      1.540      1.674      0.134      1.638
-func   clk    typ     5,523      1.679      1.582      1.843      0.261      1.643
-func   pclk   typ     284        1.039      0.971      1.057      0.086      1.035
-func   clk    fast    5,523      1.131      1.048      1.264      0.215      1.106
-func   pclk   fast    284        0.684      0.647      0.695      0.048      0.682
-shift  clk    slow    5,807      2.648      2.533      2.821      0.288      2.640
-shift  clk    typ     5,807      1.681      1.582      1.843      0.261      1.668
-shift  clk    fast    5,807      1.131      1.048      1.264      0.215      1.120
+func   clk    slow    5,524      2.718      2.596      2.894      0.298      2.670
+func   pclk   slow    284        1.624      1.519      1.674      0.155      1.604
+func   clk    typ     5,524      1.727      1.620      1.865      0.245      1.684
+func   pclk   typ     284        1.028      0.964      1.059      0.095      1.016
+func   clk    fast    5,524      1.162      1.079      1.267      0.188      1.132
+func   pclk   fast    284        0.679      0.648      0.695      0.047      0.673
+shift  clk    slow    5,808      2.712      2.487      2.894      0.407      2.634
+shift  clk    typ     5,808      1.723      1.588      1.865      0.278      1.668
+shift  clk    fast    5,808      1.160      1.079      1.267      0.188      1.123
 =====  =====  ======  =========  =========  =========  =========  =========  ==============
+
+In ``shift`` the APB registers, clocked from ``clk`` through the test clock mux, are the
+earliest, and the spread at the slow corner is 0.407 ns with the derate (0.389 ns by
+sign-off, without it). Shift runs at 30 MHz, and its hold paths are signed off.
 
 Power
 ~~~~~
 
-The derivative draws 63.10 mW at the peak workload (typical corner, 1.20 V), of
+The derivative draws 62.84 mW at the peak workload (typical corner, 1.20 V), of
 which 29.58 mW in the SRAMs by their typical Liberty, an estimate. The supply pins are
 20 x 10 um on TopMetal2, VDD at y = 1,246.28 to 1,256.28 um and VSS at y = 1,234.28 to
 1,244.28 um.
@@ -378,13 +385,43 @@ which 29.58 mW in the SRAMs by their typical Liberty, an estimate. The supply pi
 ===  ========  ===========  ===========  ===========  ===========
 pin  x (um)    VDD (mA)     VDD x1.25    VSS (mA)     VSS x1.25
 ===  ========  ===========  ===========  ===========  ===========
-1    245.80    10.95        13.68        11.79        14.74
-2    737.42    10.79        13.49        10.86        13.57
-3    1229.04   10.83        13.54        10.65        13.31
-4    1720.65   9.82         12.28        10.02        12.52
-5    2212.27   10.19        12.73        9.27         11.59
-all            52.58        65.73        52.58        65.73
+1    245.80    10.91        13.63        11.75        14.68
+2    737.42    10.77        13.46        10.82        13.53
+3    1229.04   10.80        13.50        10.61        13.26
+4    1720.65   9.77         12.21        9.97         12.46
+5    2212.27   10.13        12.66        9.22         11.53
+all            52.37        65.46        52.37        65.46
 ===  ========  ===========  ===========  ===========  ===========
 
-The grid takes 0.452% (5.43 mV) of VDD and 0.351% (4.21 mV) of VSS at 1.25 times the workload's power, with the five pins of each
-net held at one voltage, so the chip's trunk may drop at most 1.55% (18.6 mV) on VDD and 1.65% (19.8 mV) on VSS at 65.7 mA per net up to the pins.
+The grid takes 0.316% (3.79 mV) of VDD and 0.353% (4.24 mV) of VSS at 1.25 times the
+workload's power, with the five pins of each net held at one voltage, so the chip's
+trunk may drop at most 1.68% (20.2 mV) on VDD and 1.65% (19.8 mV) on VSS at 65.5 mA per
+net up to the pins. In d6-route-3 (release run of 186403e) the grid took 0.452% of VDD
+at the same scale, with the cells placed otherwise.
+
+Views
+~~~~~
+
+``make views LAYERS=6`` (run d6-views-4) read back every view: port slacks of the
+stand-alone constraints to 0.0 ps in both modes at every corner, and the models in a top
+to 2.6 ps (slow), 2.8 ps (typical) and 3.5 ps (fast), within the measured allowances. The
+largest input allowances at the slow corner are 564 ps of setup (``scan_in[2]``) and
+305 ps of hold (``seed_eta[3]``); the wires from the drivers to the ports take up to
+144.5 ps (``scan_out[1]``), and the early arrival at an output comes up to 2.1 ps before
+the late one (``apb_rdata[3]``). The views of d6-route-3 had failed this read-back at
+``scan_in[6]``, whose chain then started on a ``pclk`` register behind the clock
+crossing's ``set_max_delay``; every chain now starts on a ``clk`` flop.
+
+Worst port slacks of d6-route-4 under the committed constraints (run d6-views-4), setup
+at the slow corner and hold at the fast one:
+
+==========================  ===================  ===================  ===================  ===================
+ports                       setup, func (ns)     hold, func (ns)      setup, shift (ns)    hold, shift (ns)
+==========================  ===================  ===================  ===================  ===================
+``hit_*``, ``seed_*``       2.125                0.074                20.431               0.072
+``dec_*``                   1.648                0.263                20.842               0.265
+``apb_*``, ``presetn``      7.292                0.151                18.413               0.130
+``scan_in``, ``scan_en``    2.964                0.134                14.892               0.132
+``scan_out``                1.333                0.133                20.526               0.135
+``rst_n``                   4.347                0.333                18.369               0.288
+==========================  ===================  ===================  ===================  ===================

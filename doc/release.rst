@@ -6,21 +6,19 @@ Release 1.2
 
 Release 1.2 adds the six-layer derivative, the size that the statement of work plans,
 with twelve SRAMs, as a second configuration of the same RTL beside the five-layer
-block (*Beaumaris-VTX specification*, section Six-layer derivative). Its release run was ``make signoff`` from a clean checkout of
-commit 186403e with an empty build folder, which built both configurations side by side
-at 14 jobs, seven each, in 2 h 25 min. The block's sign-off run ``signoff-11`` (flow run
-``route-15``) and the derivative's ``d6-signoff-2`` (flow run ``d6-route-3``) both read
-``SIGNOFF PASS`` with 28 checks. On the block's database ``signoff run --release`` read
-``SIGNOFF PASS`` with 29 checks and ``make views`` read back every view. On the
-derivative's, ``signoff run --release`` read ``SIGNOFF PASS`` with 29 checks, but ``make
-views LAYERS=6`` failed its read-back: in a top, the timing models give ``scan_in[6]``
-setup slacks 0.6 to 1.5 ns above flat timing at every corner. That input starts a scan
-chain at an APB register clocked by ``pclk``, whose path from the port is bounded by a
-``set_max_delay`` that the models do not carry. The release bars are therefore not met,
-and release 1.2 is not tagged. The project's own checks passed on both databases, except the block's clock tree
-latency target, which stays open in ``signoff/pending``. An earlier release run, of b9d5c00, signed off the block and left the
-derivative 6 ps short of setup at the cluster decision, which led to the routed ECO's
-widened rounds (run record *Six-layer derivative*).
+block (*Beaumaris-VTX specification*, section Six-layer derivative). It is tagged
+``v1.2``. Its release run was ``make signoff`` from a clean checkout of commit 57517ad
+with an empty build folder, which built both configurations side by side at 14 jobs,
+seven each, in 2 h 19 min. The block's sign-off run ``signoff-12`` (flow run
+``route-16``) and the derivative's ``d6-signoff-3`` (flow run ``d6-route-4``) both read
+``SIGNOFF PASS`` with 28 checks. ``signoff run --release`` on the same databases read
+``SIGNOFF PASS`` with 29 checks for each, and ``make views`` read back every view of
+both. The project's own checks passed on both databases, except the block's clock tree
+latency target, which stays open in ``signoff/pending``. Two earlier release runs did
+not meet the bars: that of b9d5c00 left the derivative 6 ps short of setup at the
+cluster decision, which led to the routed ECO's widened rounds, and that of 186403e
+signed off both configurations but the derivative's views failed their read-back at
+``scan_in[6]``, which led to the scan chain heads (run record *Six-layer derivative*).
 
 What changed
 ~~~~~~~~~~~~
@@ -48,52 +46,65 @@ What changed
   does. Release 1.1's picture counted only the 128 cells named ``hold<N>`` at the top
   level, where the run table counted 527.
 * The README's tables give the supply current density of each release.
+* Each scan chain starts on a flop clocked straight from ``clk`` (``flow/scan_stitch.tcl``),
+  so that every ``scan_in`` is timed in the core domain in ``func``. The derivative's
+  chain 6 had started on a ``pclk`` register behind the clock crossing's
+  ``set_max_delay``, which a timing model does not carry, and its models read
+  ``scan_in[6]`` 0.6 to 1.5 ns optimistic in a top. The block's placement is unchanged.
+* The routed skew repair takes the tree buffers in name order. It had taken them in the
+  order of their object handles, which follow memory addresses, so that ties between
+  steps of equal cost fell differently from run to run (0.269, 0.289 and 0.294 ns from
+  one start).
 
 Figures
 ~~~~~~~
 
-The block from route-15 and signoff-11, the derivative from d6-route-3 and d6-signoff-2,
-both of the release run of 186403e. Skew and latency by the script are
-``scripts/clock_groups.py``'s at the slow corner, and hold by class is
+The block from route-16 and signoff-12, the derivative from d6-route-4 and d6-signoff-3,
+both of the release run of 57517ad. Skew and latency by the script are
+``scripts/clock_groups.py``'s in ``func`` at the slow corner, and hold by class is
 ``scripts/hold_classes.py``'s at the fast corner.
 
 =======================================  ====================  ====================  ====================
 figure                                   release 1.1 block     release 1.2 block     derivative
 =======================================  ====================  ====================  ====================
-setup, ``func``, slow corner             +0.465 ns             +0.453 ns             +0.152 ns
-hold, fast corner                        +0.030 ns             +0.038 ns             +0.047 ns
-hold owner (worst class)                 not reported          register to register  SRAM inputs
-                                                               and scan paths
-``clk`` skew by sign-off                 0.306 ns              0.291 ns              0.294 ns
-skew, mean latency by the script         0.287, 2.593 ns       0.290, 2.586 ns       0.288, 2.645 ns
-power, peak workload                     54.56 mW              54.56 mW              63.10 mW
-clock tree power                         10.26 mW              10.26 mW              11.17 mW
-static drop, worst rail                  0.272%                0.272%                0.362%
-current density at 1.25 times            not recorded          32.0% of the 70%      37.1% of the 70%
-hold buffers and delay cells             527 (8,606 um2)       527 (8,606 um2)       616 (10,059 um2)
-cell area                                691,491 um2           691,488 um2           762,879 um2
+setup, ``func``, slow corner             +0.465 ns             +0.510 ns             +0.053 ns
+hold, fast corner                        +0.030 ns             +0.040 ns             +0.041 ns
+hold owner (worst class)                 not reported          scan paths            scan paths
+``clk`` skew by sign-off, both modes     0.306 ns              0.337 ns              0.389 ns
+skew, mean latency by the script         0.287, 2.593 ns       0.290, 2.596 ns       0.298, 2.718 ns
+power, peak workload                     54.56 mW              54.53 mW              62.84 mW
+clock tree power                         10.26 mW              10.24 mW              10.94 mW
+static drop, worst rail                  0.272%                0.272%                0.283%
+current density at 1.25 times            not recorded          32.0% of the 70%      32.2% of the 70%
+hold buffers and delay cells             527 (8,606 um2)       527 (8,606 um2)       514 (8,393 um2)
+cell area                                691,491 um2           691,441 um2           760,181 um2
 die area                                 2,688,222 um2         2,688,222 um2         3,103,375 um2
 =======================================  ====================  ====================  ====================
 
-The block's power, drop and hold buffers are those of release 1.1, and its timing
-differs by up to 12 ps, because the routed skew repair ended at another point. In the
-derivative the routed ECO's extra rounds buffered ten drivers and sized three
-buffers, and took setup on the new wires from -0.12 to +0.15 ns.
+The block's placement and clock tree are route-15's byte for byte; its routed skew repair took other
+steps (0.477 to 0.299 ns on the extracted wires), and its setup margin rose by 57 ps.
+In the derivative the routed ECO's second round left setup positive, so the extra rounds
+did not run; its margin is 99 ps below the release run of 186403e's, where they did. The
+views read back within 4.1 ps (block) and 3.5 ps (derivative) for the models in a top,
+and 0.0 ps for the stand-alone constraints.
 
 What stayed open
 ~~~~~~~~~~~~~~~~
 
-* The block's mean latency target of 2.0 ns stays missed (2.586 ns), with its three
+* The block's mean latency target of 2.0 ns stays missed (2.596 ns), with its three
   attempts in ``signoff/pending``.
+* The derivative's ``clk`` skew in ``shift`` is 0.389 ns by sign-off, 11 ps within the
+  0.40 ns goal, and 0.407 ns by the script with the late derate. The APB registers,
+  which join ``clk`` through the test clock mux in ``shift``, are the earliest, and the
+  routed skew repair balances only ``func``.
 * The derivative's south cone engines are not placed where the plan puts them, and its
-  setup closes through the routed ECO's extra rounds. Placement guides were not tried.
-* The derivative's views fail their read-back at ``scan_in[6]`` (timing models 0.6 to
-  1.5 ns optimistic against flat timing), so the release is not tagged.
-* ``make signoff`` ran at 186403e. The records, the pictures, ``runs/signoff.csv`` as
-  the release run wrote it, and documents landed after it.
+  setup margin is +0.053 ns. Placement guides were not tried.
+* Hold stays thin: +0.040 ns (block) and +0.041 ns (derivative), on scan paths.
+* The records, the pictures, ``runs/signoff.csv`` as the release run wrote it, and the
+  documents landed after commit 57517ad, on which the release run ran; the tag is on the
+  commit that adds them.
 * The block's bench cases fall short of some of their descriptions at five layers
   (README of ``tests/cases``), and two mutants survive at six layers.
-* The routed skew repair does not repeat exactly from run to run.
 
 Release 1.1
 -----------

@@ -43,23 +43,23 @@ same), while the plan review was under way. Placement put the macros, pins, scan
 and supply pins where the floorplan targets want them (``scripts/floorplan_check.py
 --layers 6``: 0 failed, utilization 58.1%, 5,804 scan flops in chains of 725 and 726).
 
-===========================================  ================  ======================
-figure                                       block (route-13)  derivative (d6-route-1)
-===========================================  ================  ======================
-worst setup after placement (estimate)       +0.69 ns          +0.67 ns
-``clk`` skew and mean latency, tree stage    not measured      0.337 and 2.307 ns
-global route overflow                        0                 0
-worst setup after global route               +0.21 ns          +0.20 ns
-router violations                            0                 0
-setup on the extracted wires, before the     +0.46 ns          -0.24 ns
+===========================================  ===================  =======================
+figure                                       block (route-13)     derivative (d6-route-1)
+===========================================  ===================  =======================
+worst setup after placement (estimate)       +0.69 ns             +0.67 ns
+``clk`` skew and mean latency, tree stage    not measured         0.337 and 2.307 ns
+global route overflow                        0                    0
+worst setup after global route               +0.21 ns             +0.20 ns
+router violations                            0                    0
+setup on the extracted wires, before the     +0.46 ns             -0.24 ns
 routed ECO
-skew on the extracted wires, before and      0.477 to 0.297 ns 0.581 to 0.289 ns
-after the routed skew repair                 (9 buffers)       (16 buffers)
-setup after the routed ECO, flow's report    +0.510 ns         -0.118 ns
-hold after the routed ECO, fast corner       +0.041 ns         +0.046 ns
-cell area                                    691,441 um2       762,621 um2
-hold buffers and delay cells                 527               616
-===========================================  ================  ======================
+skew on the extracted wires, before and      0.477 to 0.297 ns    0.581 to 0.289 ns
+after the routed skew repair                 (9 buffers)          (16 buffers)
+setup after the routed ECO, flow's report    +0.510 ns            -0.118 ns
+hold after the routed ECO, fast corner       +0.041 ns            +0.046 ns
+cell area                                    691,441 um2          762,621 um2
+hold buffers and delay cells                 527                  616
+===========================================  ===================  =======================
 
 Route-13 is the block rebuilt from the same commit in the same hour at 6 cores, for
 comparison and for the hold and picture scripts below. Its database differs from
@@ -267,3 +267,66 @@ after the fix      four sessions: the same seven steps and the same six buffers,
 
 This accounts for the repair ending at 0.289, 0.269 and 0.294 ns in three runs that
 began from the same 0.581 ns: their step 1 was a tie taken two ways.
+
+Release run of 57517ad
+----------------------
+
+``make signoff`` from a clean clone of commit 57517ad with an empty build folder built
+both configurations side by side at ``JOBS=14 FLOW_CORES=14`` in 2 h 19 min (05:43 to
+08:02; the block's half ended at 07:45). The block's flow run is ``route-16`` and its
+sign-off run ``signoff-12``; the derivative's are ``d6-route-4`` and ``d6-signoff-3``.
+Both read ``SIGNOFF PASS`` with 28 checks, with ``--record``. As each half ended,
+``signoff run --release`` ran on its database with its own output folder
+(``signoff-12-release`` and ``d6-signoff-3-release``), and both read ``SIGNOFF PASS``
+with 29 checks and a matching record. ``make views LAYERS=5`` (``views-16``) and ``make
+views LAYERS=6`` (``d6-views-4``) read back every view:
+
+=====================================  ==============================  ==============================
+read-back                              block (views-16)                derivative (d6-views-4)
+=====================================  ==============================  ==============================
+stand-alone constraints, every mode    0.0 ps                          0.0 ps
+and corner
+models in a top (slow, typ, fast)      4.0, 4.0, 4.1 ps                2.6, 2.8, 3.5 ps
+input allowance at the slow corner     setup 587 ps (``hit_eta[27]``)  setup 564 ps (``scan_in[2]``)
+                                       hold 313 ps (``scan_in[4]``)    hold 305 ps (``seed_eta[3]``)
+=====================================  ==============================  ==============================
+
+The block's placed and clock tree databases are byte for byte route-15's. Its routed skew
+repair, now in name order, took ten steps (nine buffers) from 0.477 to 0.299 ns, where route-15's had
+taken others to 0.289 ns, and setup on the extracted wires rose to +0.51 ns. The
+derivative's placement is that of run ``scan6``, byte for byte. Its skew repair took
+0.604 to 0.287 ns in twelve steps, and the second round left setup at +0.05 ns, so the extra rounds did
+not run.
+
+======================================  ===========================  ===========================
+figure                                  block (signoff-12)           derivative (d6-signoff-3)
+======================================  ===========================  ===========================
+setup, ``func``, slow corner            +0.510 ns                    +0.053 ns
+hold, fast corner                       +0.040 ns (both modes)       +0.041 ns (both modes)
+setup, ``shift``                        +15.218 ns                   +14.892 ns
+``clk`` skew by sign-off, both modes    0.337 ns (0.276 in           0.389 ns (0.297 in
+                                        ``func``)                    ``func``)
+skew and mean latency by the script     0.290 and 2.596 ns           0.298 and 2.718 ns
+(``func``)
+skew by the script in ``shift``         0.353 ns                     0.407 ns
+power, peak workload, typical corner    54.53 mW                     62.84 mW
+clock tree power                        10.24 mW                     10.94 mW
+static drop, worst rail                 0.272% (3.26 mV)             0.283% (3.39 mV)
+current density at 1.25 times, worst    32.0% of the allowed 70%     32.2% (Metal1)
+                                        (Metal1)
+cell area                               691,441 um2                  760,181 um2
+hold buffers and delay cells            527 (8,606 um2)              514 (8,393 um2)
+DRC, LVS, router                        0, clean, 0                  0, clean, 0
+own checks                              8 passed, latency target     all 9 passed
+                                        failed (listed miss)
+======================================  ===========================  ===========================
+
+Sign-off's skew is taken over the register clock pins of both modes without derates. In
+``shift`` the APB registers are clocked from ``clk`` through the test clock mux, and are
+the earliest: ``u_apb_regs/apb_rdata[16]`` at 2.368 ns in the derivative, against 2.459 ns
+for the earliest ``func`` sink, a lockup latch. The script applies the SDC's 5% late
+derate to the same arrivals, which gives 0.407 ns in ``shift``. The routed skew repair
+balances only the ``func`` registers, so this spread is left as the tree stage built it.
+The worst hold by class is the scan paths' in both configurations (+0.040 and +0.041 ns,
+``u_recenter`` SCD pins), then register to register (+0.041 and +0.048 ns); the SRAM
+inputs are at +0.184 and +0.081 ns.

@@ -121,7 +121,8 @@ print 8.334 ns), which puts port edge n at 4.167 (2n + 1) ns, that is 18,672.3 a
 
 Runs ``so6`` and ``so5`` had no six-layer netlist, so they ran no gate-level simulation
 at six layers. Sign-off's gate-level check then ran in the release run of 186403e
-(d6-signoff-2): all nine runs passed on the six-layer synthesis netlist and on the
-routed netlist, each from three random starts and from all ones.
+(d6-signoff-2), and again in that of 57517ad (d6-signoff-3): all nine runs passed on the
+six-layer synthesis netlist and on the routed netlist, each from three random starts and
+from all ones.
 The four-state simulation passed on the six-layer stimulus
 (``tests/fourstate/run_fourstate.py --layers 6``), and its defect case was reported.

@@ -469,6 +469,50 @@ remove or replace some of them, so the log's sums are not used here.
      - 762,879
      - 616 (10,059 um2)
      - :doc:`derivative`
+   * - scan6
+     - 0d14986's place stage on a copy of d6-route-3's floorplan
+     - placement; scan flush PASS, chain 6 starts on a ``clk`` flop
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - not counted
+     - :doc:`derivative`
+   * - skew-repeat
+     - the routed skew repair before and after 57517ad, alone, on d6-route-3's routed database
+     - skew repair only; the old script's sessions diverge, the new one's repeat
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - not counted
+     - :doc:`derivative`
+   * - route-16, signoff-12
+     - 57517ad, ``make signoff`` from an empty build folder, both configurations
+     - sign-off, PASS (28); ``--release`` PASS (29); views read back (views-16)
+     - +0.510
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 691,441
+     - 527 (8,606 um2)
+     - :doc:`derivative`
+   * - d6-route-4, d6-signoff-3
+     - 57517ad, the same ``make signoff``
+     - sign-off, PASS (28); ``--release`` PASS (29); views read back (d6-views-4)
+     - +0.053
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 760,181
+     - 514 (8,393 um2)
+     - :doc:`derivative`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
