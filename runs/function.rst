@@ -126,3 +126,98 @@ six-layer synthesis netlist and on the routed netlist, each from three random st
 from all ones.
 The four-state simulation passed on the six-layer stimulus
 (``tests/fourstate/run_fourstate.py --layers 6``), and its defect case was reported.
+
+Survivors 18 and 95 at six layers
+---------------------------------
+
+Run ``mutants-d6-7`` repeated the function checks at six layers on commit e21071c, and
+run ``bench-7`` the five-layer bench on the same commit, each into an output folder of
+its own (``OUT``):
+
+.. code-block:: text
+
+   signoff run signoff/beaumaris_vtx6.toml --only lock,design,bench,mutants -j 4 --out OUT/six
+   signoff run signoff/beaumaris_vtx.toml --only lock,design,bench -j 4 --out OUT/five
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 13 s
+   PASS  mutants      2 of 2 items passed, 167 s
+           note: survivor 18 (all): rtl/bvtx_cone_engine.sv:273: g_layer[5].u_cone.e_save[4] inverted in
+                 'end else if (aligned_read) begin', in the logic of g_layer[5].u_cone.e_save
+           note: survivor 95 (control): rtl/beaumaris_vtx.sv:453: 'decision_active | event_close |
+                 cluster_valid_q' stuck at 1, in the logic of decision_clock_enable
+
+The draw is that of ``so6``, with survivors 5, 18, 90, 93, 95 and 103. Sign-off's own
+proof left both undecided: for 18 it found no difference in seven frames and ran out of
+time on the unbounded search, and for 95, whose enable differs at once, it ran out of
+time looking for a port that follows. Neither can change a port, so neither got a case.
+The proofs follow. No case, bench or model changed, and the generator still writes the
+six-layer cases byte for byte.
+
+*Mutant 18.* At an edge of the cone clock that samples ``aligned_read`` low, bit 4 of
+layer 5's ``e_save`` inverts where the design holds it. At an edge that samples it high,
+both load the tree's sum, so they differ only from an edge without a read to the next
+edge with one. Neither the tree nor the recentering unit reads the bit in that span.
+
+* The tree takes ``e_save`` through ``e_base_save``, which is 0 while ``aligned_first``
+  is high. ``search_read`` rises only with ``begin_pass``, which raises
+  ``search_first`` with it. Within a pass it falls once, at phase 17, and ``phase``
+  never passes 24, where ``loop_edge`` either begins a pass or ends the search. The
+  capture, access and aligned stages carry read and first side by side, so the first
+  aligned read after an edge without one is always a first read, and the sum that
+  follows is the same in both.
+* ``layer_e`` goes only to ``stage3_e``. The E path (``stage4_e``, the stage 5
+  magnitude and sign, ``above_e``, ``step_e``, ``converged``) is used only in the cycle
+  of ``loop_edge``: ``stop`` matters only with it or with ``search_start``, which
+  selects the seed, and ``cluster_eta`` loads only with it. For a pass begun at edge t,
+  the cone engine samples its reads at edges t + 4 to t + 21, ``stage3_e`` takes
+  ``layer_e`` at t + 22, and ``loop_edge`` is high after t + 24. Stage 5 then holds the
+  pass's own sums in both.
+
+The cone engines and the recentering unit share ``search_clock_enable``, and
+``test_mode`` opens both gates together, so these edge counts hold on the gated clocks.
+The argument holds for any bit and any layer.
+
+*Mutant 95.* The decision's clock then runs at every edge. In the design it stops at an
+edge with no close, no cluster, no search done, no queue entry taken (``used_q`` 0) and
+``dec_valid`` low. At such an edge no register changes but ``now_q``:
+
+* ``waiting_q``, ``sending_q`` and each one in ``free_pipe_q`` belong to a taken entry,
+  so all are 0. With no close and no waiting entry, ``allocate``, ``drop_now`` and
+  ``head_due`` are 0, and the queue pointers, flags, words and due times hold. The edge
+  that last cleared ``dec_valid`` also cleared ``dec_first``, ``dec_last`` and
+  ``dec_data``, and ``decision_flagged`` is high only beside ``dec_valid``.
+* ``search_done_q``, ``merging_q`` and the banks' copy are high only within ten edges of
+  a search done. A search is started only for an event that closed with the queue not
+  full, whose entry is taken one edge after the close and four before the start. The
+  search ends by t + 5 + 25 x 24 = t + 605, since a bank holds eight seeds of three
+  passes at most, and the entry is given back three edges after its last word, at
+  t + 903 or later. So all three are 0 at a stopped edge.
+* ``now_q`` is read only to set a due time at a close (``now_q + 896``) and in
+  ``head_due`` and ``next_due`` against a waiting entry. It moves alone only while no
+  entry waits, so in the mutant it and every later due time carry the same offset, and
+  every comparison agrees.
+
+The decision's outputs are therefore the same at every edge, and so is all that reads
+them. With ``test_mode`` high both gates are open, and a core reset clears both alike.
+
+=============================  ==================  ==================
+figure                         ``so6``             ``mutants-d6-7``
+=============================  ==================  ==================
+mutants caught                 28 of 30            28 of 30
+control mutants caught         16 of 20            16 of 20
+survivor 18                    reason given        proved, no port
+survivor 95                    reason given        proved, no port
+Verilator time of the runs     1.48 s              1.64 s
+=============================  ==================  ==================
+
+Run ``bench-7`` passed all 13 items at five layers with the same figures (900, 1,117, 0
+and 1,400 cycles) in 1.51 s of Verilator time. It read an uncommitted
+``BVTX_REVISION_B`` block in ``bvtx_cluster_decision.sv``, which neither configuration
+defines. Both runs leave the bench far inside its 40 s. The locked five-layer cases are
+unchanged.
+
+Not checked by machine: a miter of the recentering unit with layer 5's cone engine, with
+and without mutant 18, was left undecided by ABC's ``pdr`` after 1,100 s, and no miter
+was built for 95. Both proofs are by hand, and sign-off still lists both survivors.

@@ -513,6 +513,19 @@ remove or replace some of them, so the log's sums are not used here.
      - 760,181
      - 514 (8,393 um2)
      - :doc:`derivative`
+   * - mutants-d6-7, bench-7
+     - e21071c, ``signoff run --only lock,design,bench,mutants`` at six layers and
+       ``lock,design,bench`` at five
+     - function checks only; 28 of 30 and 16 of 20 mutants caught, survivors 18 and 95
+       proved to change no port
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - not counted
+     - :doc:`function`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
