@@ -4,6 +4,7 @@ LAYERS = 5
 SEED_STREAM = LAYERS
 STREAMS = LAYERS + 1
 LAYER_RANGE = (5, 7)
+REVISION = "A"
 
 LATENCY = 900
 SKEW_LIMIT = 16
@@ -187,6 +188,13 @@ def set_layers(count):
     STREAMS = count + 1
 
 
+def set_revision(name):
+    global REVISION
+    if name not in ("A", "B"):
+        raise ValueError(f"revision {name} is neither A nor B")
+    REVISION = name
+
+
 def clamp(value, low, high):
     return max(low, min(high, value))
 
@@ -281,7 +289,11 @@ FLAGGED_MASK = sum(1 << bit for bit in FLAG_BITS.values())
 def decision_word(event):
     word = event.bcid & 0xFFF
     word |= (len(event.kept) & 0xF) << 12
-    word |= (1 if event.kept else 0) << 16
+    accept = bool(event.kept)
+    # revision B does not accept an event closed with a stream missing or an ID mismatched
+    if REVISION == "B" and (event.flags.get("missing") or event.flags.get("mismatch")):
+        accept = False
+    word |= int(accept) << 16
     for name, bit in FLAG_BITS.items():
         if event.flags.get(name):
             word |= 1 << bit

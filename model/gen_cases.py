@@ -869,6 +869,50 @@ def overrun():
     return b.case(edge + 60)
 
 
+def faults():
+    # clusters kept in every event, the flagged ones accepted in revision A only
+    b = Builder("faults", 11)
+    start(b)
+    rng = b.rng
+    c = closes(SYNC_EDGE + SPACING, 6)
+
+    def content(k):
+        return probe(rng, 3, k, per_layer=12)
+
+    hits, seeds = content(0)
+    b.event(c[0], 0xA00, hits, seeds)
+
+    # the last layer missing, its end of event after the forced close
+    hits, seeds = content(1)
+    hits.pop(LAYERS - 1)
+    ends = {s: c[1] - 16 for s in range(STREAMS) if s != LAYERS - 1}
+    b.event(c[1], 0xA01, hits, seeds, ends=ends)
+    b.beat(c[1] + 4, LAYERS - 1, 0, 1, bcid=0xA01)
+
+    # seed stream missing, its seeds in before the close
+    hits, seeds = content(2)
+    ends = {s: c[2] - 16 for s in range(LAYERS)}
+    b.event(c[2], 0xA02, hits, [], ends=ends)
+    b.place(SEED_STREAM, seeds, c[2] - 4, 0xA02, eoe=False)
+    b.beat(c[2] + 4, SEED_STREAM, 0, 1, bcid=0xA02)
+
+    # layer 2 with another ID
+    hits, seeds = content(3)
+    b.event(c[3], 0xA03, hits, seeds, ids={2: 0xB03})
+
+    # layer 0 missing and layer 3 with another ID
+    hits, seeds = content(4)
+    hits.pop(0)
+    ends = {s: c[4] - 16 for s in range(1, STREAMS)}
+    b.event(c[4], 0xA04, hits, seeds, ends=ends, ids={3: 0xB04})
+    b.beat(c[4] + 4, 0, 0, 1, bcid=0xA04)
+
+    hits, seeds = content(5)
+    b.event(c[5], 0xA05, hits, seeds)
+    edge = b.status(c[5] + 1200)
+    return b.case(edge + 60)
+
+
 def core_reset():
     b = Builder("core_reset", 7)
     first_group = Settings(tmin=2, tmax=13, multiplicity=10)
@@ -1048,6 +1092,7 @@ def run_cases(names, directory):
         "core_reset": core_reset,
         "apb_reset": apb_reset,
         "test_mode": test_mode,
+        "faults": faults,
     }
     for name in names:
         case = builders[name]()
@@ -1074,11 +1119,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--layers", type=int, choices=(5, 6), default=5)
+    parser.add_argument("--revision", choices=("A", "B"), default="A")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     use_layers(args.layers)
+    bvtx_model.set_revision(args.revision)
     os.makedirs(args.out, exist_ok=True)
-    names = args.names or RUNS + ["fourstate"]
+    # revision B's folder adds the flagged events and has no four-state run
+    names = args.names or (RUNS + ["faults"] if args.revision == "B" else RUNS + ["fourstate"])
     if "fourstate" in names:
         names.remove("fourstate")
         os.makedirs(os.path.join(args.out, "fourstate"), exist_ok=True)

@@ -347,6 +347,10 @@ module bvtx_cluster_decision (
         dec_first <= 1'b1;
         dec_last <= head_count == 4'd0;
         dec_data <= head_word;
+`ifdef BVTX_REVISION_B
+        // a missing or mismatched event is not accepted
+        dec_data[16] <= head_word[16] & ~(head_word[17] | head_word[18]);
+`endif
       end else if (sending_q) begin
         dec_valid <= 1'b1;
         dec_first <= 1'b0;
