@@ -425,3 +425,15 @@ ports                       setup, func (ns)     hold, func (ns)      setup, shi
 ``scan_out``                1.333                0.133                20.526               0.135
 ``rst_n``                   4.347                0.333                18.369               0.288
 ==========================  ===================  ===================  ===================  ===================
+
+Revision B
+~~~~~~~~~~
+
+Revision B of the derivative changes one bit at the ports. A decision word with
+``missing`` or ``mismatch`` set has ``accept`` at 0, where revision A sets it when a
+cluster is kept. A receiver that triggers on ``accept`` alone no longer takes such events,
+and one that already checked the two flags sees no change. The count field and the
+records still follow, so a receiver that reads the records of every event with a
+nonzero count gets the same words as before. The outline, pins, supply, clocks and port
+budgets are those of the derivative, since revision B is a metal-only change of its
+routed layout.

@@ -86,6 +86,12 @@ signal         meaning
 fields of the decision word and the record are given in *Beaumaris-VTX specification*,
 section Cluster decision.
 
+In revision B of the six-layer derivative, the decision word's ``accept`` (bit 16) is 0
+whenever ``missing`` (bit 17) or ``mismatch`` (bit 18) is set, even with clusters kept.
+The count and the records still follow, and every other port and register behaves as in
+revision A (*Beaumaris-VTX specification*, section Revision B of the six-layer
+derivative).
+
 APB
 ---
 
