@@ -4,18 +4,24 @@ JOBS ?= 8
 # The configuration: LAYERS = 5 is the block (ten SRAMs), LAYERS = 6 the six-layer
 # derivative (twelve SRAMs). Each has its own sign-off configuration and build folder.
 # make signoff, release and views build both side by side unless LAYERS is given.
+# REVISION = B is revision B of the derivative, in a build folder of its own.
 LAYERS ?= 5
-ifeq ($(LAYERS),5)
+REVISION ?= A
+ifeq ($(LAYERS)$(REVISION),5A)
 NAME := beaumaris_vtx
 BUILD := build
-else ifeq ($(LAYERS),6)
+else ifeq ($(LAYERS)$(REVISION),6A)
 NAME := beaumaris_vtx6
 BUILD := build/vtx6
+else ifeq ($(LAYERS)$(REVISION),6B)
+NAME := beaumaris_vtx6_eco
+BUILD := build/vtx6_eco
+override FLOW_ARGS += BVTX_REVISION=B
 else
-$(error LAYERS is 5 for the block or 6 for the six-layer derivative)
+$(error LAYERS is 5 for the block or 6 for the six-layer derivative, and REVISION B is for 6 alone)
 endif
 CONFIG := signoff/$(NAME).toml
-export LAYERS NAME BUILD
+export LAYERS NAME BUILD REVISION
 
 .PHONY: all bench mutants coverage fourstate cases ci signoff release views views-one
 
@@ -26,6 +32,7 @@ include flow/flow.mk
 cases:
 	python3 model/gen_cases.py --out tests/cases
 	python3 model/gen_cases.py --layers 6 --out tests/cases/layers6
+	python3 model/gen_cases.py --layers 6 --revision B --out tests/cases/revb
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench

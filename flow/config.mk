@@ -27,7 +27,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # The RTL takes it as the define BVTX_LAYERS; the top module and instance names are the
 # same in both.
 export BVTX_LAYERS ?= 5
-export VERILOG_DEFINES = -DBVTX_LAYERS=$(BVTX_LAYERS)
+# revision B of the derivative clears accept on a missing or mismatched event
+export BVTX_REVISION ?= A
+export VERILOG_DEFINES = -DBVTX_LAYERS=$(BVTX_LAYERS) $(if $(filter B,$(BVTX_REVISION)),-DBVTX_REVISION_B)
 
 # synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(BVTX_ROOT)/rtl/*.sv))
@@ -95,6 +97,7 @@ export BVTX_SHIFT_HOLD_MARGIN = 0.1
 # ECO itself routes again.
 export BVTX_ROUTED_SETUP_MARGIN = 0.03
 export BVTX_ROUTED_HOLD_MARGIN = 0.03
+export BVTX_SCAN_HOLD_MARGIN = 0.10
 # The clock tree's buffers are sized on the routed wires until the skew over every clk
 # register is at most this at the slow corner (flow/clock_skew_eco.tcl); the release
 # target is 0.40 ns, and the rest covers the nets routed again and sign-off's reading.

@@ -77,6 +77,7 @@ STAGES = {
 
 # the stages that read the flow's own variables
 OWN_SETTINGS = {
+    "BVTX_REVISION": ["synth"],
     "BVTX_CHANNEL_UNITS": ["floorplan"],
     "BVTX_SCAN_CHAINS": ["place"],
     "BVTX_SYNC_FIRST_STAGE": ["place"],
@@ -87,6 +88,7 @@ OWN_SETTINGS = {
     "BVTX_SHIFT_HOLD_MARGIN": ["cts", "grt"],
     "BVTX_ROUTED_SETUP_MARGIN": ["route"],
     "BVTX_ROUTED_HOLD_MARGIN": ["route"],
+    "BVTX_SCAN_HOLD_MARGIN": ["route"],
     "BVTX_ROUTED_SKEW_TARGET": ["route"],
     "BVTX_SRAM_CLOCK_LEAD": ["cts"],
 }
