@@ -164,3 +164,84 @@ proc balance_clock_tree {target steps} {
   utl::info FLW 957 "skew after repair: [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high], [dict size $resized] tree buffers resized"
   return [dict size $resized]
 }
+
+# In shift the pclk registers take clk through the test clock mux, behind the tree's
+# leaf that feeds its A1 input, and they were the earliest clk registers by about 0.1 ns
+# (0.389 ns of skew by sign-off on d6-route-4 against 0.297 in func). Delay cells ahead
+# of A1 move only that leg, since test_mode holds the mux on A0 in func. Up to three are
+# chained, each the size that lowers the skew most. Returns the number inserted.
+set ::test_leg_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc test_leg_insert {mux master index} {
+  set block [ord::get_db_block]
+  set input [$mux findITerm A1]
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block $master test_leg_delay_$index]
+  lassign [$mux getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set leg [odb::dbNet_create $block test_leg_net_$index]
+  $leg setSigType CLOCK
+  $input disconnect
+  $input connect $leg
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $leg
+  list $cell $leg $net
+}
+
+proc test_leg_remove {mux inserted} {
+  lassign $inserted cell leg net
+  set input [$mux findITerm A1]
+  $input disconnect
+  [$cell findITerm A] disconnect
+  [$cell findITerm X] disconnect
+  $input connect $net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $leg
+}
+
+proc balance_test_leg {target} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set mux {}
+  foreach inst [$block getInsts] {
+    if {[string match *apb_clock_mux* [$inst getName]] && [$inst findITerm A1] ne "NULL"} {
+      lappend mux $inst
+    }
+  }
+  if {[llength $mux] != 1} {
+    utl::error FLW 960 "found [llength $mux] test clock muxes, expected one"
+  }
+  skew_tree pins behind frozen
+  set leg 0
+  foreach pin $pins {
+    if {[lsearch -exact [skew_ancestors [sta::sta_to_db_pin $pin]] $mux] >= 0} {
+      incr leg
+    }
+  }
+  if {$leg == 0} {
+    utl::error FLW 961 "no clk register behind the test clock mux in this mode"
+  }
+  lassign [skew_cost $pins] cost low high
+  utl::info FLW 962 "test leg: $leg of [llength $pins] registers, [format {skew %.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high]"
+  set count 0
+  for {set index 0} {$index < 3 && $high - $low > $target} {incr index} {
+    set best {}
+    set best_cost $cost
+    foreach name $::test_leg_sizes {
+      set inserted [test_leg_insert $mux [$db findMaster $name] $index]
+      set trial [lindex [skew_cost $pins] 0]
+      test_leg_remove $mux $inserted
+      if {$trial < $best_cost - 0.001} {
+        set best $name
+        set best_cost $trial
+      }
+    }
+    if {$best eq {}} break
+    test_leg_insert $mux [$db findMaster $best] $index
+    incr count
+    lassign [skew_cost $pins] cost low high
+    utl::info FLW 963 "test leg: test_leg_delay_$index $best, [format {skew %.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high]"
+  }
+  return $count
+}

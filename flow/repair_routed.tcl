@@ -287,6 +287,41 @@ proc buffer_setup_drivers {} {
   return [dict size $drivers]
 }
 
+# The thinnest hold at the fast corner was on scan paths, a flop's Q straight into the
+# SCD pin of its neighbour in the chain on a later branch of the tree (0.040 ns into
+# u_recenter on route-16), where the repair stops at its margin. A delay cell ahead of
+# each SCD pin below the scan margin moves only the shift path, which has over 14 ns of
+# setup to spare. Returns the number of cells inserted.
+proc pad_scan_hold {margin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set pins [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max $margin] {
+    set pin [$path_end pin]
+    if {[get_property $pin lib_pin_name] ne "SCD"} continue
+    dict set pins [get_full_name $pin] [sta::sta_to_db_pin $pin]
+  }
+  set index 0
+  dict for {name pin} $pins {
+    while {[$block findInst scan_hold_$index] ne "NULL" || [$block findNet scan_hold_net_$index] ne "NULL"} {
+      incr index
+    }
+    set net [$pin getNet]
+    set cell [odb::dbInst_create $block $master scan_hold_$index]
+    lassign [[$pin getInst] getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block scan_hold_net_$index]
+    $pin disconnect
+    $pin connect $branch
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $branch
+  }
+  utl::info FLW 964 "[dict size $pins] scan inputs under [format %.2f $margin] ns of hold got a delay cell"
+  return [dict size $pins]
+}
+
 # Removing a buffer would join two routed nets, so repair only adds and resizes. The
 # SRAM outputs and enables are held to their own Liberty limits here as well.
 source $::env(BVTX_ROOT)/flow/routing_layers.tcl
@@ -297,12 +332,17 @@ global_route -start_incremental
 # the repairs of both modes see the clock as it will stay.
 if {$::env(BVTX_MODE) eq "func"} {
   balance_clock_tree $::env(BVTX_ROUTED_SKEW_TARGET) 60
+} else {
+  balance_test_leg $::env(BVTX_ROUTED_SKEW_TARGET)
 }
 size_slew_drivers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
   -hold_margin $::env(BVTX_ROUTED_HOLD_MARGIN) -skip_buffer_removal -repair_tns 100 \
   -match_cell_footprint -verbose
+if {$::env(BVTX_MODE) eq "shift"} {
+  pad_scan_hold $::env(BVTX_SCAN_HOLD_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 reroute 1
