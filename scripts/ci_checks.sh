@@ -68,6 +68,10 @@ for job in "$block:beaumaris_vtx" "$derivative:beaumaris_vtx6"; do
   [ $status -eq 0 ] || grep -q -- "^-- FAIL" build/ci/$name.log || { failed=$((failed + 1)); failures+=("$name: exit $status"); }
 done
 
+# revision B of the derivative: its layout needs the routed base, so only make signoff builds it
+step "beaumaris_vtx6_eco: sign-off lock, design and bench" \
+  signoff run signoff/beaumaris_vtx6_eco.toml --only lock,design,bench -j 4 --out build/vtx6_eco/signoff/ci
+
 step "floorplan check rejects a bad input" \
   rejects python3 scripts/floorplan_check.py --def tests/cases/floorplan/wrong_orientation.def
 
