@@ -508,8 +508,13 @@ def main():
     failures = []
 
     # connectivity
-    scan_flops = [index for index, kind in enumerate(netlist.kinds) if kind == "scan_flop"]
-    other_flops = [index for index, kind in enumerate(netlist.kinds) if kind == "flop"]
+    # spare flops of the ECO base are on no chain by design
+    spare_flops = [index for index, kind in enumerate(netlist.kinds)
+                   if kind in ("scan_flop", "flop") and netlist.instances[index][0].startswith("spare_")]
+    scan_flops = [index for index, kind in enumerate(netlist.kinds)
+                  if kind == "scan_flop" and index not in spare_flops]
+    other_flops = [index for index, kind in enumerate(netlist.kinds)
+                   if kind == "flop" and index not in spare_flops]
     chains = []
     owner = {}
     for chain in range(CHAINS):
@@ -567,7 +572,7 @@ def main():
 
     total = sum(len(flops) for flops, _, _, _ in chains)
     print(f"scan flops: {len(scan_flops)} in the netlist, {total} on chains, "
-          f"{len(other_flops)} flops without scan")
+          f"{len(other_flops)} flops without scan, {len(spare_flops)} spare flops apart")
     for label, indices in (("on no chain", unchained), ("on two chains", shared)):
         if indices:
             failures.append(f"{len(indices)} flops {label}")
