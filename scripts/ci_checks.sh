@@ -77,6 +77,10 @@ step "floorplan check rejects a bad input" \
 
 # power and current density tables
 cases=tests/cases
+step "spare report on a good input" python3 scripts/spare_report.py --dump $cases/spares/good.txt
+for case in missing_mux far_cell untied_input tie_fanout output_connected; do
+  step "spare report rejects $case" rejects python3 scripts/spare_report.py --dump $cases/spares/$case.txt
+done
 step "power tables on a good input" \
   python3 scripts/power_tables.py $cases/power/within_budget --pins $cases/power/pins.tsv
 step "power tables reject an unreadable power" \
