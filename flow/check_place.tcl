@@ -37,7 +37,25 @@ proc judge {item command pattern} {
 judge "$mode: every constraint matches the netlist" \
   [list read_sdc $sdc] {WARNING|ERROR}
 judge "$mode: no unconstrained endpoint" {check_setup -verbose -unconstrained_endpoints} {.}
-judge "$mode: check_setup clean" {check_setup -verbose} {.}
+
+# The spare flops' clock pins are held by ties, so check_setup lists them as unclocked.
+# They are left out of its report by name, and any other unclocked pin still fails.
+sta::redirect_string_begin
+check_setup -verbose
+set text [sta::redirect_string_end]
+set spares [regexp -all -line {^\s*spare_\d+_flop/CLK$} $text]
+regsub -all -line {^\s*spare_\d+_flop/CLK\n?} $text {} text
+if {[regexp -line {There are (\d+) unclocked register/latch pins\.} $text line count] && $count == $spares} {
+  regsub -line {^.*There are \d+ unclocked register/latch pins\.\n?} $text {} text
+}
+set text [string trim $text]
+if {$text ne ""} {
+  puts "FAIL $mode: check_setup clean, $spares spare flops apart"
+  puts $text
+  incr failures
+} else {
+  puts "PASS $mode: check_setup clean, $spares spare flops apart"
+}
 
 if {$mode eq "func"} {
   # placement and macros

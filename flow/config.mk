@@ -54,7 +54,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export BVTX_CHANNEL_UNITS ?= *.u_map[./]* *.u_ingest[./]*
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+# spare cells for metal-only changes, every standard cell within this reach of a cluster
+export BVTX_SPARE_REACH = 150
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # placement

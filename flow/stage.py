@@ -35,7 +35,8 @@ STAGES = {
         ["1_synth.odb", "1_synth.sdc"],
         ["2_floorplan.odb", "2_floorplan.sdc"],
         ["floorplan_size.tcl", "tracks.tcl", "routing_layers.tcl", "scan_replace.tcl",
-         "macro_place.tcl", "pdn.tcl", "supply_pins.tcl", "layer_rc.tcl"],
+         "macro_place.tcl", "pdn.tcl", "post_pdn.tcl", "supply_pins.tcl", "spare_cells.tcl",
+         "layer_rc.tcl"],
     ),
     "place": (
         ["place"],
@@ -79,6 +80,7 @@ STAGES = {
 OWN_SETTINGS = {
     "BVTX_REVISION": ["synth"],
     "BVTX_CHANNEL_UNITS": ["floorplan"],
+    "BVTX_SPARE_REACH": ["floorplan"],
     "BVTX_SCAN_CHAINS": ["place"],
     "BVTX_SYNC_FIRST_STAGE": ["place"],
     "BVTX_SDC": ["cts"],

@@ -44,6 +44,7 @@ configuration() {
   step "$name: four-state simulation after reset" \
     python3 tests/fourstate/run_fourstate.py --layers $layers --out $build/fourstate
   step "$name: flow through placement with its checks" make flow-ci LAYERS=$layers FLOW_CORES=4
+  step "$name: spare cells on the placed database" python3 scripts/spare_report.py --odb $placed
   step "$name: early sign-off on the placed database" \
     signoff run $config --early $placed -j 4 --out $build/signoff/early
   echo "$name: $passed passed, $failed failed"

@@ -21,6 +21,8 @@ CORNERS = {
     "typ": [PLATFORM_DIR / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib", SRAM_LIB / f"{SRAM}_typ_1p20V_25C.lib"],
     "fast": [PLATFORM_DIR / "lib" / "sg13g2_stdcell_fast_1p32V_m40C.lib", SRAM_LIB / f"{SRAM}_fast_1p32V_m55C.lib"],
 }
+# spare flops have their clock pins on ties, apart from the tree
+SPARE_FLOP = re.compile(r"spare_\d+_flop/CLK")
 REGION_COLUMNS = 4
 REGION_ROWS = 2
 
@@ -287,7 +289,7 @@ def run_openroad(database, mode, corner, spef, edit, timing, threads):
 
 def parse(text, corner):
     data = {"die": None, "nets": {}, "cells": {}, "sinks": [], "wire": {}, "buffers": [],
-            "port_cells": set(), "registers": set(), "arrivals": {}, "parasitics": None}
+            "port_cells": set(), "registers": set(), "spares": set(), "arrivals": {}, "parasitics": None}
     for line in text.splitlines():
         if line.startswith("[ERROR") or line.startswith("[WARNING STA-0361]"):
             fail(f"openroad at the {corner} corner: {line}")
@@ -325,7 +327,8 @@ def parse(text, corner):
             elif tag == "PORTREG":
                 data["port_cells"].add(clean(fields[1]))
             elif tag == "REGISTER":
-                data["registers"].add(clean(fields[1]))
+                pin = clean(fields[1])
+                data["spares" if SPARE_FLOP.fullmatch(pin) else "registers"].add(pin)
             elif tag == "ARRIVAL":
                 clock, pin, late, early, slew = fields[1:6]
                 data["arrivals"][(clock, clean(pin))] = (float(late), float(early), float(slew))
@@ -349,6 +352,9 @@ def region(data, x, y):
 
 def check_tree(data, timing):
     walked = {sink["pin"] for sink in data["sinks"]}
+    clocked_spares = sorted(data["spares"] & walked)
+    if clocked_spares:
+        fail(f"{len(clocked_spares)} spare flops are on the clock tree, such as {', '.join(clocked_spares[:5])}")
     missing = sorted(data["registers"] - walked)
     if missing:
         fail(f"{len(missing)} register clock pins are not reached from a clock port, "
