@@ -2,13 +2,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# one configuration: the block by default, the six-layer derivative with LAYERS=6
+# one configuration: the block by default, the six-layer derivative with LAYERS=6, and
+# revision B as the Makefile names it
 layers=${LAYERS:-5}
 case $layers in
   5) name=beaumaris_vtx build=build ;;
   6) name=beaumaris_vtx6 build=build/vtx6 ;;
   *) echo "LAYERS is 5 or 6, not $layers"; exit 2 ;;
 esac
+if [ -n "${NAME:-}" ] && [ -n "${BUILD:-}" ]; then
+  name=$NAME build=$BUILD
+fi
 config=signoff/$name.toml
 final=$build/flow/results/ihp-sg13g2/beaumaris_vtx/base/6_final.odb
 out=build/signoff/$name

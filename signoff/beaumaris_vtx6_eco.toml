@@ -78,6 +78,9 @@ to = ["u_apb_regs.apb_rdata"]
 reason = "the status word is held from the capture until the request falls, and is read only after the synchronized acknowledge"
 
 # structure
+# Spare cells (spare_*, their ties spare_*_tie*) are left for metal-only changes: inputs on
+# ties of their own cluster, outputs open. The structure check reports no finding on them,
+# so they have no [[allow]] entry, which would fail as matching nothing.
 [[allow]]
 what = "constant_output"
 names = ["apb_rdata[27]", "apb_rdata[28]", "apb_rdata[29]", "apb_rdata[30]", "apb_rdata[31]"]
