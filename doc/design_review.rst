@@ -312,3 +312,83 @@ and the chains of 726 flops.
      - minor
      - The rule makes the core 2:1, and the die adds the ring margin. The text says so.
      - specification, section Floorplan of the derivative
+
+Metal-only change review
+------------------------
+
+The plan of the tape-out base with spare cells and of revision B (``doc/eco.rst``, the
+*Beaumaris-VTX specification*, sections Spare cells and Revision B of the six-layer
+derivative, and the scripts they name) was reviewed before its runs, by working
+concrete cases through it on copies of the release run of 57517ad's databases. These
+showed no fault: spares through the tree builder with dont_touch flops (no error in
+239 s, every spare kept, the routed-round repair of ``func`` touched none), spare flops
+kept from scan stitching, which takes only cells with an ``SCD`` pin, tie fanout (eight
+at most, and the report rejects nine), the accept gate against record bit 16 and the
+queue of four decisions (only the decision word's leg of ``dec_data[16]`` changes, and
+the flag counter reads the queue head), the longest new wire and hold on the
+reconnected path (on d6-route-4, 2.03 ns of setup through the decision word's leg and
+3.26 and 3.57 ns through ``missing`` and ``mismatch``, 0.58 ns of hold at the fast
+corner, new wires up to about 400 um on the cluster lattice), and the test-leg and scan
+delay cells in ``func`` (the mux's ``A1`` arc is disabled there). Crossings, filler
+insertion and the routed ECO were not run with spares. The derivative's unit placement
+was not part of the plan reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Revision B's configuration has no ``[frozen]`` table, and ``make REVISION=B``
+       would build a whole new layout from revision B's netlist into its build folder.
+     - major
+     - Open. The change stage and the ``[frozen]`` table are not written yet, so
+       revision B is checked for design and bench only, and its layout is not built.
+     - README, section Release 1.3 in progress
+   * - M2
+     - ``make signoff LAYERS=6 REVISION=B`` ran the derivative's configuration on its
+       build folder, because the sign-off script chose both from the layer count.
+     - major
+     - ``scripts/signoff_all.sh`` takes the configuration and build folder that the
+       Makefile names.
+     - ``make -n signoff LAYERS=6 REVISION=B``
+   * - M3
+     - The spares take 2.67% (block) and 2.76% (derivative) of the logic area at the
+       floorplan, over the 1.5 to 2% planned, and the script only warns.
+     - moderate
+     - Open. The reach sets the count. The specification states the share, and the run
+       record gives the figures and the untried remedy (reach to the nearest cell of a
+       cluster).
+     - run record *Tape-out base of release 1.3*, section Spare cells
+   * - M4
+     - Sign-off's structure check names no spare, and no configuration lists them.
+     - moderate
+     - The structure check reports no finding on a spare, and an ``[[allow]]`` entry
+       that matches nothing fails, so each configuration names the spares and the
+       reason in a comment of its structure section.
+     - structure check on the block's placed database with spares (7 of 7 passed)
+   * - M5
+     - The spare script was not called by the flow, and the stage digest did not cover
+       it.
+     - minor
+     - ``flow/post_pdn.tcl`` sources it after the power grid, and the floorplan stage's
+       digest covers it and ``BVTX_SPARE_REACH``.
+     - CI, flow through placement with the spare report on the placed database
+   * - M6
+     - Matching revision B's gates by structure would take cells outside the kit and
+       unchanged ``u_recenter`` gates into the patch, since synthesis restructures both.
+     - moderate
+     - The change stage derives the patch by equivalence of the changed register inputs
+       over nets of the base (``doc/eco.rst``).
+     - open with the change stage
+   * - M7
+     - The synthesized netlist carries the checkout's path, so a base built elsewhere is
+       not byte for byte the same.
+     - minor
+     - The base and revision B are built in one checkout, and the ``[frozen]`` start is
+       that build's ``6_final.odb``.
+     - ``doc/eco.rst``, section Change stage

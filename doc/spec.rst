@@ -515,6 +515,54 @@ and seed pins are on the west edge, the decision pins on the east edge, ``clk`` 
 ``rst_n`` on the west edge at the height of the band, the APB pins on the south edge
 west of the south row and the scan pins on the south edge east of it.
 
+Spare cells
+-----------
+
+Both configurations carry spare cells, so that a functional change after the masks are
+made can be done in metal and via layers alone. The flow places them at the end of the
+floorplan stage in clusters of one kit, fixed on the rows, and every other step places
+around them.
+
+=====================  ==========================  ======  ===============================
+function               cell                        count   inputs held at
+=====================  ==========================  ======  ===============================
+inverter               ``sg13g2_inv_2``, ``_4``    1 each  0
+buffer                 ``sg13g2_buf_2``, ``_4``    1 each  0
+two-input NAND, AND    ``sg13g2_nand2_1``,         1 each  1
+                       ``sg13g2_and2_1``
+two-input NOR, OR,     ``sg13g2_nor2_1``,          1 each  0
+XOR                    ``sg13g2_or2_1``,
+                       ``sg13g2_xor2_1``
+AOI21, OAI21           ``sg13g2_a21oi_1``,         1 each  0
+                       ``sg13g2_o21ai_1``
+2:1 mux                ``sg13g2_mux2_1``           1       0
+hold delay             ``sg13g2_dlygate4sd3_1``    1       0
+flop with reset        ``sg13g2_dfrbp_1``          1       0 (clock, data, reset asserted)
+ties                   ``sg13g2_tielo``,           3, 1    eight inputs at most each
+                       ``sg13g2_tiehi``
+=====================  ==========================  ======  ===============================
+
+A kit is 18 cells in four rows, 15.84 x 15.12 um and 223.2 um2 of cell area. The kit
+covers a small change in this library: a gate of each two-input function and polarity,
+the two common complex gates, a mux for a select, buffers and inverters of two drives
+for a longer wire, a delay cell, because a reconnected path can only gain hold from a
+spare, and a flop for a new state bit. A flop with reset is taken, since every flop of
+the design has one.
+
+Every standard cell lies within 150 um (Manhattan) of a cluster's centre, so that a
+spare's new wire is short enough for one period at the slow corner and adds little
+capacitance. The clusters start on a checkerboard lattice over the rows, which covers a
+Manhattan radius with the fewest points. A point in an SRAM keep-out moves to the nearest
+free spot, clusters are added where a location is still out of reach and dropped where
+the others cover it. The reach sets the count, 74 clusters in the block and 84 in the
+derivative, 2.5 to 2.8% of the logic area (run record *Tape-out base of release 1.3*),
+above the 1.5 to 2% planned.
+
+Spare inputs are held by tie cells of their own cluster, and outputs are open. The flop's
+clock, data and reset are held low, so it is no clock sink, its output is constant and
+it is in no scan chain. Spares are marked dont_touch, and no repair or clock tree step
+uses, moves, sizes or removes them. The scan check counts spare flops apart by name.
+
 Power grid
 ----------
 

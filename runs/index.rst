@@ -526,6 +526,42 @@ remove or replace some of them, so the log's sums are not used here.
      - not kept
      - not counted
      - :doc:`function`
+   * - fence-d6, guide-d6
+     - working tree after e21071c, on d6-route-4's floorplan and global placement
+     - global placement only; fence-d6 stopped unconverged (GPL-1010), guide-d6's units
+       went back near d6-route-4's places
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - not counted
+     - :doc:`base_1_3`
+   * - scan-hold-d6, test-leg-d6
+     - 615ea8d's scripts on d6-route-4's routed database
+     - ``shift`` round's new steps only, not routed; 147 delay cells on ``SCD`` pins, shift
+       skew 0.407 to 0.298 ns
+     - not timed
+     - not timed
+     - +0.048 (both corners, ``shift``)
+     - not run
+     - not run
+     - not kept
+     - 148 cells added
+     - :doc:`base_1_3`
+   * - spares-1, spare-ci
+     - 67e9c62 and 5bda4fe; spare-ci through placement from the tree of 5bda4fe
+     - placement with spare cells; every placed check passed, spare report PASS (74 and 84
+       clusters)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 654,202 and 720,578 placed
+     - not counted
+     - :doc:`base_1_3`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
@@ -564,7 +600,9 @@ IR drop                      :doc:`power_peak`       met, never failed
 Other records: :doc:`clock_tree` (latency, skew and hold buffers by group),
 :doc:`clock_tree_1_1` (the clock tree of release 1.1, its tries and its runs),
 :doc:`correlation` (the flow's timing against sign-off's on route-9),
-:doc:`placement_guides` (attempts to place the cluster decision in a box of its own) and
+:doc:`placement_guides` (attempts to place the cluster decision in a box of its own),
+:doc:`base_1_3` (trials for the tape-out base of release 1.3: spares, scan hold, shift
+skew and the derivative's unit placement) and
 :doc:`route_8` (the closure runs route-7 and route-8), :doc:`route_9` (the signed-off
 run route-9, built from an empty build folder) and :doc:`derivative` (the six-layer
 derivative's synthesis, runs and release run).
