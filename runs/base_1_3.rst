@@ -114,6 +114,45 @@ One delay cell took the ``shift`` skew from 0.407 to 0.298 ns, inside the 0.30 n
 of the routed repair. ``A1`` is not selected in ``func``, so ``func`` timing is unchanged.
 The trial did not route the new cell.
 
+Routed trial of the new shift round
+-----------------------------------
+
+Trials ``route-t5`` and ``route-t6`` ran the route and final stages of 615ea8d's flow on
+copies of route-16's and d6-route-4's clock tree databases (no spare cells), 7 cores
+each, 55 minutes for the route stage. The ``func`` rounds repeated the release run's steps
+exactly. The ``shift`` rounds then added:
+
+.. code-block:: text
+
+   route-t5  test leg: 283 of 5371 registers, skew 0.353 ns, earliest 2.388, latest 2.741
+             test_leg_delay_0 sg13g2_buf_2, skew 0.310 ns; test_leg_delay_1 sg13g2_buf_1, skew 0.298 ns
+             96 scan inputs under 0.10 ns of hold got a delay cell
+   route-t6  test leg: 284 of 5808 registers, skew 0.407 ns, earliest 2.487, latest 2.894
+             test_leg_delay_0 sg13g2_dlygate4sd1_1, skew 0.299 ns
+             147 scan inputs under 0.10 ns of hold got a delay cell
+
+Sign-off's slack and clocks checks (``signoff run --only slack,clocks`` on the trials'
+final databases) and ``scripts/clock_groups.py`` in ``shift`` read:
+
+======================================  ==============  ==============  ==============  ==============
+figure                                  route-16        route-t5        d6-route-4      route-t6
+======================================  ==============  ==============  ==============  ==============
+setup, ``func``, slow                   +0.510 ns       +0.531 ns       +0.053 ns       +0.051 ns
+hold, fast, worst                       +0.040 ns       +0.040 ns       +0.041 ns       +0.040 ns
+                                        (``SCD``)       (``D``)         (``SCD``)       (``D``)
+clk skew by sign-off, both modes        0.337 ns        0.308 ns        0.389 ns        0.294 ns
+clk skew by the script, ``shift``       0.353 ns        not run         0.407 ns        0.291 ns
+======================================  ==============  ==============  ==============  ==============
+
+The ``shift`` skew now meets the 0.40 ns goal in both configurations by sign-off, and in
+the derivative by the script. No scan path is the worst hold any more. The worst is
++0.040 ns on functional ``D`` pins, an input port's register in the block
+(``hit_bcid[11]`` to ``hit_bcid_port[11]``) and ``u_recenter/stage3_n[11]`` from layer
+1's cone engine in the derivative, which the routed repair holds to its 0.03 ns margin.
+So the base's overall hold figure is unchanged, and its margin on scan paths is at
+least 0.10 ns less the reroute's change. The derivative's setup is the placement's
+and is unchanged. The trials carried no spare cells and are not sign-off runs.
+
 Placement of the derivative's cone engines
 ------------------------------------------
 

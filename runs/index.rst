@@ -550,6 +550,19 @@ remove or replace some of them, so the log's sums are not used here.
      - not kept
      - 148 cells added
      - :doc:`base_1_3`
+   * - route-t5, route-t6
+     - 615ea8d, route and final stages on copies of route-16's and d6-route-4's tree
+       databases
+     - ``signoff run --only slack,clocks``: PASS (42 and 13 items each); shift skew by
+       the script 0.291 ns (route-t6)
+     - +0.531 and +0.051
+     - 0
+     - +0.040 and +0.040 (fast)
+     - not run
+     - not run
+     - not counted
+     - 96 and 147 scan delay cells, 2 and 1 test-leg cells
+     - :doc:`base_1_3`
    * - spares-1, spare-ci
      - 67e9c62 and 5bda4fe; spare-ci through placement from the tree of 5bda4fe
      - placement with spare cells; every placed check passed, spare report PASS (74 and 84
