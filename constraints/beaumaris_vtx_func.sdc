@@ -66,6 +66,12 @@ set_input_delay {*}$apb_outside 0.0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.333
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 20.0
 
+# The applied copy is cleared through u_apb_reset while the core may be loading it. The
+# copy is discarded only if the clear through u_apb_core_reset reaches the core's
+# synchronizer by the next clk edge, so that leg is bounded well inside one clk period.
+# scripts/reset_legs.py checks the difference between the two legs.
+set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_apb_core_reset/*/RESET_B] 4.0
+
 # The configuration and status transfers between clk and pclk go through synchronizers.
 # Their data is bounded to one core period in either direction and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 8.333

@@ -689,8 +689,14 @@ input pins runs at both corners, and room for the delay cells is kept in each ch
 
 Crossings between ``clk`` and ``pclk`` go through synchronizers and are bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
-``set_false_path -hold``. Both resets are bounded to one period of their own clock.
-There are no multicycle paths.
+``set_false_path -hold``. ``rst_n`` is bounded to one ``clk`` period and ``presetn``
+to one ``pclk`` period, except its leg into ``u_apb_core_reset``, which is bounded to
+4.0 ns. A staging copy loaded while ``presetn`` clears the applied copy is discarded only
+if the clear through ``u_apb_core_reset`` reaches the core's synchronizer by the next
+``clk`` edge. ``scripts/reset_legs.py`` checks this at each corner as the setup slack of
+that leg at the next edge plus the hold slack of the leg through ``u_apb_reset`` and the
+applied copy at the loading edge, with ``presetn`` launched on ``clk``, which must not be
+negative. There are no multicycle paths.
 
 Ports
 -----

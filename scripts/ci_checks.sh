@@ -45,6 +45,13 @@ configuration() {
     python3 tests/fourstate/run_fourstate.py --layers $layers --out $build/fourstate
   step "$name: flow through placement with its checks" make flow-ci LAYERS=$layers FLOW_CORES=4
   step "$name: spare cells on the placed database" python3 scripts/spare_report.py --odb $placed
+  step "$name: APB reset legs on the placed database" \
+    python3 scripts/reset_legs.py --odb $placed --corners slow fast --threads 2 --out $build/reset_legs
+  if [ "$layers" = 5 ]; then
+    step "$name: APB reset legs reject a slow second leg" \
+      rejects python3 scripts/reset_legs.py --odb $placed --corners slow --threads 2 \
+      --extra tests/cases/reset_legs/slow_second_leg.tcl --out $build/reset_legs_bad
+  fi
   step "$name: early sign-off on the placed database" \
     signoff run $config --early $placed -j 4 --out $build/signoff/early
   echo "$name: $passed passed, $failed failed"

@@ -50,6 +50,7 @@ else
   step "clock tree latency report" python3 scripts/clock_groups.py $final --corner slow \
     --spef-stem $targets/6_final --threads 4 --out $targets/clock_latency.txt
 fi
+step "APB reset legs" python3 scripts/reset_legs.py --odb $final --out $build/reset_legs --threads 4
 step "worst hold by endpoint class" python3 scripts/hold_classes.py --odb $final --out $build/hold_classes --threads 4
 step "floorplan and scan targets" python3 scripts/floorplan_check.py --layers $layers --odb $final
 

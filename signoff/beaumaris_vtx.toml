@@ -55,7 +55,7 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage", "u_apb_core_reset.first_stage", "u_apb_core_reset.second_stage"]
 modes = ["func"]
-reason = "the APB reset is released through a synchronizer on pclk, and a second one on clk clears the core's end of the settings handshake"
+reason = "the APB reset is released through a synchronizer on pclk, and a second one on clk clears the core's end of the settings handshake, and its clear is bounded to reach the core within one clk period of the applied copy's clear"
 
 [[crossing]]
 scheme = "other"
