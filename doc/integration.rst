@@ -180,9 +180,11 @@ asynchronously and released through the block's own synchronizers, so they may c
 from any source. Both must be held asserted while ``test_mode`` changes.
 
 After ``rst_n`` is released the block clears its SRAMs and needs the APB settings once
-more, which the APB slave sends by itself. Events are taken again from the first end of
-event that follows 16 quiet cycles after that (typically 530 cycles after the release),
-so the trigger should expect no decision for the events in flight at the reset.
+more, which the APB slave sends by itself. The first end of event that follows 16 quiet
+cycles after that (528 cycles after the release at the earliest) ends resync and opens no
+event, and the first complete event after it is the first processed. The trigger should
+expect no decision for the events in flight at the reset, nor for the event that ends
+resync.
 
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -386,7 +386,7 @@ The end of event that ends resync opens no event. The first complete event after
 processed as usual.
 
 When ``pclk`` runs and ``presetn`` is high, the clear and the transfer finish between
-513 and 560 edges after the first edge at which ``rst_n`` is sampled high.
+511 and 558 edges after the first edge at which ``rst_n`` is sampled high.
 
 During the core reset an APB read of a status register completes at once with
 ``apb_slverr`` high and ``apb_rdata`` 0, and a write completes at once into the APB
