@@ -109,8 +109,10 @@ write of any register             first access cycle, or when the settings trans
                                   flight has completed
 read of a status register         after a handshake with the core, 4 to 12 ``pclk``
                                   cycles into the access
-read of a status register during  first access cycle, ``apb_slverr`` 1, ``apb_rdata`` 0
-the core reset
+read of a status register during  first access cycle, or the third or second when set
+the core reset                    up at the first or second ``pclk`` edge after
+                                  ``rst_n`` falls, with ``apb_slverr`` 1 and
+                                  ``apb_rdata`` 0
 any access while ``presetn`` is   never while ``presetn`` is low; the access completes
 low or its synchronizer holds     normally once the slave has left reset
 the slave in reset
@@ -196,14 +198,22 @@ settings applied with an event's first end of event  that event's successor gets
 ``APPLY`` written again while a transfer is in       the write waits, then the second
 flight                                               group is sent; the core keeps the
                                                      latest complete group
-a write during the core reset                        completes at once into the
-                                                     register; an ``APPLY`` updates the
-                                                     applied copy, which is sent when
-                                                     the core reset ends
-a status read during the core reset                  completes at once with
-                                                     ``apb_slverr``
-a status read in the first ``pclk`` cycle after      completes with ``apb_slverr``
-``rst_n`` rises                                      while the slave still sees the
+a write during the core reset                        completes into the register in
+                                                     its first access cycle, or in its
+                                                     third or second when set up at
+                                                     the first or second ``pclk`` edge
+                                                     after ``rst_n`` falls while a
+                                                     transfer is in flight; an
+                                                     ``APPLY`` updates the applied
+                                                     copy, which is sent when the core
+                                                     reset ends
+a status read during the core reset                  completes with ``apb_slverr`` in
+                                                     its first access cycle, or in its
+                                                     third or second when set up at
+                                                     the first or second ``pclk`` edge
+                                                     after ``rst_n`` falls
+a status read set up at the first to fourth          completes with ``apb_slverr``
+``pclk`` edge after ``rst_n`` rises                  while the slave still sees the
                                                      core in reset, else normally
 an access whose setup phase is at the first          waits, then completes normally
 ``pclk`` edge after ``presetn`` rises

@@ -388,9 +388,12 @@ processed as usual.
 When ``pclk`` runs and ``presetn`` is high, the clear and the transfer finish between
 511 and 558 edges after the first edge at which ``rst_n`` is sampled high.
 
-During the core reset an APB read of a status register completes at once with
-``apb_slverr`` high and ``apb_rdata`` 0, and a write completes at once into the APB
-register.
+The APB slave sees the core reset from the third ``pclk`` edge after ``rst_n`` falls
+up to the fourth after it rises at the latest. In that time an APB read of a status
+register completes at once with ``apb_slverr`` high and ``apb_rdata`` 0, and a write
+completes at once into the APB register. A status read set up at the first or second
+``pclk`` edge after the fall, or a write set up there that meets a transfer in flight,
+ends in its third or second access cycle.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
