@@ -374,7 +374,8 @@ it is in reset.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` low drops the events in progress and the decisions waiting, returns the
+``rst_n`` low drops the events in progress, the flags held for them and the decisions
+waiting, returns the
 core's settings copies to their defaults, zeroes the status counters, and puts every
 stream in halt with no previous ID. The outputs ``dec_*`` are 0 during the reset. After the reset ends,
 all SRAMs are cleared together (512 cycles), because an SRAM has no reset and may hold
