@@ -296,8 +296,8 @@ bits        field               meaning
 21          ``seed_overflow``   seeds after the eighth were dropped
 22          ``lost``            beats were lost, the event was not searched
 23          ``overrun``         a search was running at the close, not searched
-24          ``dropped``         a decision was dropped for a full queue since the
-                                previous decision word
+24          ``dropped``         a decision was dropped for a full queue (see
+                                Output timing and queue)
 30:25       layer faults        bit 25 + l is set when layer l is missing or
                                 mismatched, for layers 0 to 5 (bits for
                                 l >= LAYERS are 0)
