@@ -428,6 +428,9 @@ clock     func                           shift
 ``pclk``  20 ns, asynchronous to clk     replaced by clk through the test clock mux
 ========  =============================  ===================================
 
+In ``func``, ``pclk`` may stop between APB accesses. The restart after a core reset
+waits for the settings transfer, so ``pclk`` must run then.
+
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and every flop
 shifts on ``clk``. Both resets are held asserted while ``test_mode`` changes. When
 ``test_mode`` is 1, every clock gate is open through its test enable, the SRAM enables
