@@ -400,8 +400,9 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 ``presetn`` low returns the working and applied registers to their defaults. When it
-ends, the applied copy (the defaults) is sent, and the core applies it at the next
-event as above while event processing goes on. The core's end of the handshake is also
+ends, the applied copy (the defaults) is sent, its transfer is complete in the core 2 to
+12 ``clk`` cycles after the fifth ``pclk`` edge after ``presetn`` rises, and the core
+applies it at the next event as above while event processing goes on. The core's end of the handshake is also
 reset by ``presetn``. It takes ``presetn`` through a synchronizer on ``clk`` and uses it
 as a synchronous clear, and a staging copy that was loaded fewer than four cycles
 before that clear is discarded, while an older complete one is kept, so an APB reset in mid-transfer can neither leave a
