@@ -104,11 +104,13 @@ read, and ``apb_slverr`` is 0 except as stated below.
 ================================  ====================================================
 access                            completion
 ================================  ====================================================
-read of a settings register       first access cycle
+read of a settings register,      first access cycle
+``CONTROL`` or an unlisted
+address
 write of any register             first access cycle, or when the settings transfer in
                                   flight has completed
-read of a status register         after a handshake with the core, 4 to 12 ``pclk``
-                                  cycles into the access
+read of a status register         after a handshake with the core, in its 4th to
+                                  12th access cycle
 read of a status register during  first access cycle, or the third or second when set
 the core reset                    up at the first or second ``pclk`` edge after
                                   ``rst_n`` falls, with ``apb_slverr`` 1 and
