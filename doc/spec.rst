@@ -296,8 +296,8 @@ bits        field               meaning
 21          ``seed_overflow``   seeds after the eighth were dropped
 22          ``lost``            beats were lost, the event was not searched
 23          ``overrun``         a search was running at the close, not searched
-24          ``dropped``         a decision was dropped for a full queue since the
-                                previous decision word
+24          ``dropped``         a decision was dropped for a full queue (see
+                                Output timing and queue)
 30:25       layer faults        bit 25 + l is set when layer l is missing or
                                 mismatched, for layers 0 to 5 (bits for
                                 l >= LAYERS are 0)
@@ -374,7 +374,8 @@ it is in reset.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` low drops the events in progress and the decisions waiting, returns the
+``rst_n`` low drops the events in progress, the flags held for them and the decisions
+waiting, returns the
 core's settings copies to their defaults, zeroes the status counters, and puts every
 stream in halt with no previous ID. The outputs ``dec_*`` are 0 during the reset. After the reset ends,
 all SRAMs are cleared together (512 cycles), because an SRAM has no reset and may hold
@@ -386,18 +387,22 @@ The end of event that ends resync opens no event. The first complete event after
 processed as usual.
 
 When ``pclk`` runs and ``presetn`` is high, the clear and the transfer finish between
-513 and 560 edges after the first edge at which ``rst_n`` is sampled high.
+511 and 558 edges after the first edge at which ``rst_n`` is sampled high.
 
-During the core reset an APB read of a status register completes at once with
-``apb_slverr`` high and ``apb_rdata`` 0, and a write completes at once into the APB
-register.
+The APB slave sees the core reset from the third ``pclk`` edge after ``rst_n`` falls
+up to the fourth after it rises at the latest. In that time an APB read of a status
+register completes at once with ``apb_slverr`` high and ``apb_rdata`` 0, and a write
+completes at once into the APB register. A status read set up at the first or second
+``pclk`` edge after the fall, or a write set up there that meets a transfer in flight,
+ends in its third or second access cycle.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 ``presetn`` low returns the working and applied registers to their defaults. When it
-ends, the applied copy (the defaults) is sent, and the core applies it at the next
-event as above while event processing goes on. The core's end of the handshake is also
+ends, the applied copy (the defaults) is sent, its transfer is complete in the core 2 to
+12 ``clk`` cycles after the fifth ``pclk`` edge after ``presetn`` rises, and the core
+applies it at the next event as above while event processing goes on. The core's end of the handshake is also
 reset by ``presetn``. It takes ``presetn`` through a synchronizer on ``clk`` and uses it
 as a synchronous clear, and a staging copy that was loaded fewer than four cycles
 before that clear is discarded, while an older complete one is kept, so an APB reset in mid-transfer can neither leave a
@@ -423,6 +428,9 @@ clock     func                           shift
 ``clk``   8.333 ns                       33.333 ns
 ``pclk``  20 ns, asynchronous to clk     replaced by clk through the test clock mux
 ========  =============================  ===================================
+
+In ``func``, ``pclk`` may stop between APB accesses. The restart after a core reset
+waits for the settings transfer, so ``pclk`` must run then.
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and every flop
 shifts on ``clk``. Both resets are held asserted while ``test_mode`` changes. When
