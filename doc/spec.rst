@@ -375,16 +375,16 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``rst_n`` low drops the events in progress, the flags held for them and the decisions
-waiting, returns the
-core's settings copies to their defaults, zeroes the status counters, and puts every
-stream in halt with no previous ID. The outputs ``dec_*`` are 0 during the reset. After the reset ends,
-all SRAMs are cleared together (512 cycles), because an SRAM has no reset and may hold
-counts from before the reset or from scan shift, and the APB slave sends its applied
-copy again. Once both have finished, the core waits for 16 consecutive edges with no
-end of event on any stream. It then loads both settings copies from the latest complete staging copy,
-gives every layer the time window of that copy, and puts every stream in resync, so that all streams take up again on the same event.
-The end of event that ends resync opens no event. The first complete event after it is
-processed as usual.
+waiting, returns the core's settings copies to their defaults, zeroes the status
+counters, and puts every stream in halt with no previous ID. The outputs ``dec_*`` are 0
+during the reset. After the reset ends, all SRAMs are cleared together (512 cycles),
+because an SRAM has no reset and may hold counts from before the reset or from scan
+shift, and the APB slave sends its applied copy again. Once both have finished, the core
+waits for 16 consecutive edges with no end of event on any stream. It then loads both
+settings copies from the latest complete staging copy, gives every layer the time window
+of that copy, and puts every stream in resync, so that all streams take up again on the
+same event. The end of event that ends resync opens no event. The first complete event
+after it is processed as usual.
 
 When ``pclk`` runs and ``presetn`` is high, the clear and the transfer finish between
 511 and 558 edges after the first edge at which ``rst_n`` is sampled high.
