@@ -96,8 +96,8 @@ a state.
 state      meaning
 =========  ==========================================================================
 run        beats are taken
-late       the stream was swapped by a forced close and drops every beat until its own
-           end of event
+late       the stream was swapped by a forced close and drops its hits until an end of
+           event takes it back to run
 halt       after a core reset, until the restart described under Resets
 resync     after a restart, drops every beat until its next end of event
 =========  ==========================================================================
@@ -115,8 +115,12 @@ a beat at t:
 1. In halt, the beat is dropped.
 2. If the stream had a beat at t - 1, taken or dropped, the beat is dropped and flag
    ``rate`` is raised. Of three beats on consecutive edges only the first is taken.
-3. In late or resync, the beat is dropped. If it carries an end of event, the stream
-   goes to run without a swap. From late this raises flag ``late``.
+3. In resync, the beat is dropped. If it carries an end of event, the stream goes to
+   run without a swap. In late, every hit is dropped, including one that rides on an
+   end of event, and sets the stream's lost bit. An end of event with the ID of the
+   event that the stream missed is dropped, clears the lost bit, takes the stream to
+   run without a swap and raises flag ``late``. An end of event with any other ID is
+   handled by steps 5 and 6 as in run, and takes the stream to run when it is accepted.
 4. In run, a hit is taken if the stream's fill select is not busy at t. Otherwise the
    hit is dropped and the stream's lost bit is set.
 5. In run, an end of event is a repeat if the stream already ended the open event, or

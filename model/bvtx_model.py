@@ -545,6 +545,7 @@ class Core:
         self.state = [HALT] * STREAMS
         self.fill = [0] * STREAMS
         self.lost = [False] * STREAMS
+        self.missed = [None] * STREAMS
         self.prev_id = [None] * STREAMS
         self.prev_id_edge = [None] * STREAMS
         self.windows = [(DEFAULTS.tmin, DEFAULTS.tmax)] * LAYERS
@@ -609,13 +610,22 @@ class Core:
         if (edge - 1, s) in self.port_beat:
             self.raise_flag("rate", edge)
             return
-        if self.state[s] in (LATE, RESYNC):
+        if self.state[s] == RESYNC:
             if beat.eoe:
-                if self.state[s] == LATE:
-                    self.raise_flag("late", edge)
                 self.state[s] = RUN
             return
-        if beat.valid:
+        if self.state[s] == LATE:
+            if beat.valid:
+                self.lost[s] = True
+            if not beat.eoe:
+                return
+            # the missed event's own end of event; the hits before it belonged to that event
+            if beat.bcid == self.missed[s]:
+                self.raise_flag("late", edge)
+                self.lost[s] = False
+                self.state[s] = RUN
+                return
+        elif beat.valid:
             if self.is_busy(self.fill[s], edge):
                 self.lost[s] = True
             else:
@@ -646,6 +656,7 @@ class Core:
         self.prev_id_edge[s] = edge
         ev.lost_in |= self.lost[s]
         self.lost[s] = False
+        self.state[s] = RUN
         self.swap(s)
 
     # close
@@ -680,6 +691,8 @@ class Core:
             ev.bcid = ev.ids[SEED_STREAM]
         else:
             ev.bcid = ev.ids[min(s for s in ev.ended)]
+        for s in ev.missing:
+            self.missed[s] = ev.bcid
         ev.mismatch = [l for l in range(LAYERS) if l in ev.ids and ev.ids[l] != ev.bcid]
         ev.flags["missing"] = bool(ev.missing)
         ev.flags["mismatch"] = bool(ev.mismatch)

@@ -107,6 +107,8 @@ module bvtx_event_control #(
   logic [STREAMS-1:0] rate_drop;
   logic [STREAMS-1:0] wait_end;
   logic [STREAMS-1:0] late_end;
+  logic [STREAMS-1:0] late_hit;
+  logic [STREAMS-1:0] late_other;
   logic [STREAMS-1:0] running;
   logic [STREAMS-1:0] fill_busy;
   logic [STREAMS-1:0] hit_take;
@@ -117,19 +119,22 @@ module bvtx_event_control #(
   logic [STREAMS-1:0] accept;
   logic [STREAMS-1:0] ended;
   logic [STREAMS-1:0][11:0] event_ids;
+  logic [11:0] closed_id;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_beat
     assign beat[s] = valid[s] | eoe[s];
     assign live[s] = beat[s] & (state_q[s] != HALT) & ~previous_beat_q[s];
     assign rate_drop[s] = beat[s] & (state_q[s] != HALT) & previous_beat_q[s];
-    assign wait_end[s] = live[s] & eoe[s] & ((state_q[s] == LATE) | (state_q[s] == RESYNC));
-    assign late_end[s] = wait_end[s] & (state_q[s] == LATE);
+    assign late_end[s] = live[s] & eoe[s] & (state_q[s] == LATE) & (bcid[s] == closed_id);
+    assign late_other[s] = live[s] & eoe[s] & (state_q[s] == LATE) & (bcid[s] != closed_id);
+    assign late_hit[s] = live[s] & valid[s] & (state_q[s] == LATE);
+    assign wait_end[s] = late_end[s] | (live[s] & eoe[s] & (state_q[s] == RESYNC));
     assign running[s] = state_q[s] == RUN;
     assign fill_busy[s] = busy_q[select_q[s]];
     assign hit_take[s] = live[s] & running[s] & valid[s] & ~fill_busy[s];
-    assign hit_lost[s] = live[s] & running[s] & valid[s] & fill_busy[s];
+    assign hit_lost[s] = (live[s] & running[s] & valid[s] & fill_busy[s]) | late_hit[s];
     assign recent_id[s] = (age_q[s] < 11'(REPEAT_WINDOW)) & (bcid[s] == id_q[s]);
-    assign run_eoe[s] = live[s] & running[s] & eoe[s];
+    assign run_eoe[s] = (live[s] & running[s] & eoe[s]) | late_other[s];
     assign repeated[s] = run_eoe[s] & (ended_q[s] | recent_id[s]);
     assign accept[s] = run_eoe[s] & ~ended_q[s] & ~recent_id[s];
     assign ended[s] = ended_q[s] | accept[s];
@@ -152,7 +157,7 @@ module bvtx_event_control #(
   assign event_index = open_q ? open_index_q : select_q[0];
   assign missing = close ? ~ended : '0;
   assign swap = accept | missing;
-  assign lost_carry = lost_q | hit_lost;
+  assign lost_carry = (lost_q | hit_lost) & ~late_end;
   assign event_lost = event_lost_q | (|(lost_carry & swap));
 
   // event id and faults
@@ -257,7 +262,7 @@ module bvtx_event_control #(
           state_q[s] <= RESYNC;
         end else if (missing[s]) begin
           state_q[s] <= LATE;
-        end else if (wait_end[s]) begin
+        end else if (wait_end[s] || accept[s]) begin
           state_q[s] <= RUN;
         end
 
@@ -375,6 +380,9 @@ module bvtx_event_control #(
       search_settings_q <= copy_q[event_index];
     end
   end
+
+  // every late stream missed the last event closed, whose id the event word still holds
+  assign closed_id = event_word_q[11:0];
 
   assign event_close = event_close_q;
   assign event_word = event_word_q;
