@@ -20,7 +20,7 @@ SYNC_EDGE = 820
 SPACING = 1400
 
 RUNS = ["workload", "contract", "boundary", "map_edges", "settings", "overrun", "core_reset", "apb_reset",
-        "test_mode"]
+        "test_mode", "resync"]
 
 KIND_RST, KIND_APB, KIND_END, KIND_PRESETN, KIND_IDLE, KIND_CHECK, KIND_TEST = 1, 2, 3, 4, 5, 6, 7
 
@@ -913,6 +913,66 @@ def faults():
     return b.case(edge + 60)
 
 
+def resync():
+    b = Builder("resync", 12)
+    start(b)
+    rng = b.rng
+    c = closes(SYNC_EDGE + SPACING, 17)
+
+    def content(k):
+        return probe(rng, 3, k, per_layer=12)
+
+    def normal(k, bcid, ends=None):
+        hits, seeds = content(k)
+        b.event(c[k], bcid, hits, seeds, ends=ends)
+
+    normal(0, 0xC00)
+
+    # layer 3 sends its hits and loses its end of event, then the next event's end of
+    # event on layer 3 comes first
+    hits, seeds = content(1)
+    ends = {s: c[1] - 16 + 2 * s for s in range(STREAMS) if s != 3}
+    b.event(c[1], 0xC01, hits, seeds, ends=ends)
+    ends = {s: c[2] for s in range(STREAMS)}
+    ends[3] = c[2] - 12
+    normal(2, 0xC02, ends)
+    normal(3, 0xC03)
+    normal(4, 0xC04)
+
+    # the seed stream sends its seeds and loses its end of event
+    hits, seeds = content(5)
+    ends = {s: c[5] - 16 + s for s in range(LAYERS)}
+    b.event(c[5], 0xC05, hits, [], ends=ends)
+    b.place(SEED_STREAM, seeds, c[5] - 6, 0, eoe=False)
+    normal(6, 0xC06)
+    normal(7, 0xC07)
+    normal(8, 0xC08)
+
+    # one extra end of event with a new ID on layer 1 between two events
+    b.beat(c[8] + 700, 1, 0, 1, bcid=0xD51)
+    ends = {s: c[9] - 10 for s in range(STREAMS)}
+    ends[1] = c[9]
+    normal(9, 0xC09, ends)
+    normal(10, 0xC0A)
+    normal(11, 0xC0B)
+
+    # one extra end of event with a new ID on the seed stream between two events
+    b.beat(c[11] + 700, SEED_STREAM, 0, 1, bcid=0xD5E)
+    normal(12, 0xC0C)
+    normal(13, 0xC0D)
+    normal(14, 0xC0E)
+
+    # layer 3's end of event one edge after the forced close, with the missed ID
+    hits, seeds = content(15)
+    late = hits.pop(3)
+    ends = {s: c[15] - 16 + s for s in range(STREAMS) if s != 3}
+    b.event(c[15], 0xC0F, hits, seeds, ends=ends)
+    b.place(3, late, c[15] + 1, 0xC0F)
+    normal(16, 0xC10)
+    edge = b.status(c[16] + 1200)
+    return b.case(edge + 60)
+
+
 def core_reset():
     b = Builder("core_reset", 7)
     first_group = Settings(tmin=2, tmax=13, multiplicity=10)
@@ -1093,6 +1153,7 @@ def run_cases(names, directory):
         "apb_reset": apb_reset,
         "test_mode": test_mode,
         "faults": faults,
+        "resync": resync,
     }
     for name in names:
         case = builders[name]()
