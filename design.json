@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=contract", "+test=boundary", "+test=map_edges", "+test=settings", "+test=overrun", "+test=core_reset", "+test=apb_reset", "+test=test_mode"]
+    "plusargs": ["+test=workload", "+test=contract", "+test=boundary", "+test=map_edges", "+test=settings", "+test=overrun", "+test=core_reset", "+test=apb_reset", "+test=test_mode", "+test=staging"]
   },
   "spec": "doc/spec.rst",
   "model": "model/bvtx_model.py",

@@ -61,7 +61,8 @@
       "+test=overrun",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=staging"
     ],
     "defines": {
       "BVTX_CASES": "\"tests/cases/layers6/\""

@@ -62,7 +62,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=test_mode",
-      "+test=faults"
+      "+test=faults",
+      "+test=staging"
     ],
     "defines": {
       "BVTX_CASES": "\"tests/cases/revb/\""

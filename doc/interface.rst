@@ -190,8 +190,9 @@ ends of event of several streams on one edge         all are taken on that edge,
 the last stream's end of event at first + 16         in time, no flag
 settings applied with the event's first end of       the event gets the new settings
 event more than 12 cycles after the ``APPLY`` write  from its successor on, see below
-settings applied with an event's first end of event  that event's successor gets either
-2 to 12 cycles after the ``APPLY`` write             the old or the new group whole
+settings applied with an event's first end of event  that event's successor gets whole
+2 to 12 cycles after the ``APPLY`` write             either the new group or the one it
+                                                     would get without the write
                                                      (free), every later event the new
 ``APPLY`` written again while a transfer is in       the write waits, then the second
 flight                                               group is sent; the core keeps the

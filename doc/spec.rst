@@ -360,9 +360,10 @@ same copy, taken at its close. No event ever mixes two settings.
 
 A transfer is complete in the core between 2 and 12 ``clk`` cycles after the ``pclk``
 edge that ends the ``APPLY`` write, when ``pclk`` runs at 50 MHz and neither domain is
-in reset. A first end of event inside that window may load either the new or the old
-group into the next event's copy (free). A first end of event after it loads the new
-group.
+in reset. It replaces the staging copy only then, and a complete copy that waits in
+staging stays there until it is used or replaced. A first end of event inside that
+window loads into the next event's copy either the new group or the copy it would load
+without the transfer (free). A first end of event after it loads the new group.
 
 Resets
 ------
@@ -399,8 +400,8 @@ APB reset alone
 ends, the applied copy (the defaults) is sent, and the core applies it at the next
 event as above while event processing goes on. The core's end of the handshake is also
 reset by ``presetn``. It takes ``presetn`` through a synchronizer on ``clk`` and uses it
-as a synchronous clear, and a staging copy that was loaded fewer than four cycles
-before that clear is discarded, while an older complete one is kept, so an APB reset in mid-transfer can neither leave a
+as a synchronous clear, and a copy that was loaded fewer than four cycles before that
+clear is discarded, while an older complete one in staging is kept, so an APB reset in mid-transfer can neither leave a
 false request nor a staging copy with mixed bits.
 
 While ``presetn`` is low ``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are 0. An

@@ -56,20 +56,31 @@ module bvtx_config_cdc (
   // the applied copy is held while the request is up and is sampled only after the
   // synchronized request, so its bits need no synchronizer
   logic load;
+  logic promote;
   logic capture;
   logic [2:0] load_age_q;
+  logic [116:0] incoming_settings;
 
   assign load = request_sync & ~transfer_ack & apb_running;
+  assign promote = load_age_q[2] & apb_running;
   assign capture = status_request_sync & ~status_ack & apb_running;
 
+  // the incoming copy waits in a register of its own until it is valid, so a complete copy
+  // in staging stays usable meanwhile
   always_ff @(posedge clk) begin
     if (load) begin
-      staging_settings <= applied_settings;
+      incoming_settings <= applied_settings;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      staging_settings <= incoming_settings;
     end
   end
 
   // a copy loaded fewer than four edges before the clear may hold bits of the APB reset, so
-  // it never becomes valid, while an older copy stays
+  // it is never promoted, while the older copy in staging stays
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transfer_ack <= 1'b0;
@@ -94,16 +105,12 @@ module bvtx_config_cdc (
         load_age_q <= {load_age_q[1:0], load};
       end
 
-      if (load) begin
-        staging_valid <= 1'b0;
-      end else if (load_age_q[2] && apb_running) begin
+      // an open at the promoting edge takes the older copy, and the new one stays valid
+      if (promote) begin
         staging_valid <= 1'b1;
+        core_ready <= 1'b1;
       end else if (staging_take) begin
         staging_valid <= 1'b0;
-      end
-
-      if (load_age_q[2] && apb_running) begin
-        core_ready <= 1'b1;
       end
     end
   end

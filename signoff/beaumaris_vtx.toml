@@ -71,8 +71,8 @@ reason = "request and acknowledge levels of the settings and status handshakes, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.applied_settings"]
-to = ["u_config_cdc.staging_settings"]
-reason = "the applied copy is held while the request is up and is loaded only after the synchronized request"
+to = ["u_config_cdc.incoming_settings"]
+reason = "the applied copy is held while the request is up and is loaded into the incoming copy only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
