@@ -132,19 +132,20 @@ module bvtx_config_cdc (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_ack <= 1'b0;
-      status_data <= 16'd0;
-    end else begin
-      if (!apb_running) begin
-        status_ack <= 1'b0;
-      end else if (capture) begin
-        status_ack <= 1'b1;
-      end else if (!status_request_sync) begin
-        status_ack <= 1'b0;
-      end
+    end else if (!apb_running) begin
+      status_ack <= 1'b0;
+    end else if (capture) begin
+      status_ack <= 1'b1;
+    end else if (!status_request_sync) begin
+      status_ack <= 1'b0;
+    end
+  end
 
-      if (capture) begin
-        status_data <= status_value;
-      end
+  // no reset: a read that completes as the core reset asserts must still find the captured
+  // word whole, and the word is read only after a capture
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      status_data <= status_value;
     end
   end
 

@@ -75,7 +75,7 @@ reason = "the select is held while the status request is up and is used only aft
 scheme = "qualified"
 from = ["u_config_cdc.status_data"]
 to = ["u_apb_regs.apb_rdata"]
-reason = "the status word is held from the capture until the request falls, and is read only after the synchronized acknowledge"
+reason = "the status word changes only at a capture and has no reset, so it is held from the capture until the request falls, through an assertion of the core reset as well, and it is read only after the synchronized acknowledge"
 
 # structure
 # Spare cells (spare_*, their ties spare_*_tie*) are left for metal-only changes: inputs on
