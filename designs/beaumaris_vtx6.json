@@ -62,7 +62,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=test_mode",
-      "+test=resync"
+      "+test=resync",
+      "+test=staging"
     ],
     "defines": {
       "BVTX_CASES": "\"tests/cases/layers6/\""

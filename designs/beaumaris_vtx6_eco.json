@@ -63,7 +63,8 @@
       "+test=apb_reset",
       "+test=test_mode",
       "+test=faults",
-      "+test=resync"
+      "+test=resync",
+      "+test=staging"
     ],
     "defines": {
       "BVTX_CASES": "\"tests/cases/revb/\""
