@@ -407,11 +407,12 @@ APB reset alone
 ``presetn`` low returns the working and applied registers to their defaults. When it
 ends, the applied copy (the defaults) is sent, its transfer is complete in the core 2 to
 12 ``clk`` cycles after the fifth ``pclk`` edge after ``presetn`` rises, and the core
-applies it at the next event as above while event processing goes on. The core's end of the handshake is also
-reset by ``presetn``. It takes ``presetn`` through a synchronizer on ``clk`` and uses it
-as a synchronous clear, and a copy that was loaded fewer than four cycles before that
-clear is discarded, while an older complete one in staging is kept, so an APB reset in mid-transfer can neither leave a
-false request nor a staging copy with mixed bits.
+applies it at the next event as above while event processing goes on. The core's end of
+the handshake is also reset by ``presetn``. It takes ``presetn`` through a synchronizer
+on ``clk`` and uses it as a synchronous clear, and a copy that was loaded fewer than
+four cycles before that clear is discarded, while an older complete one in staging is
+kept, so an APB reset in mid-transfer can neither leave a false request nor a staging
+copy with mixed bits.
 
 While ``presetn`` is low ``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are 0. An
 access that is under way when the reset ends, including one whose setup phase is at the
@@ -453,8 +454,11 @@ Clock gates stand in front of each layer's cone engine, the recentering unit, th
 cluster decision and each of its four record banks, the seed buffer and the register
 file.
 
-The RTL is frozen at commit 0d907cd. Later work on the block changes only the flow,
-the constraints and the documents.
+The RTL was frozen at commit 0d907cd. Since then it has changed at eb5784b, which adds
+revision B under a define and leaves revision A's netlists unchanged, and at 8ea7f87,
+which repairs the settings staging copy, the return of a late stream to run and the
+reset of the status word. Other work changes only the flow, the constraints and the
+documents.
 
 Size
 ----
