@@ -60,7 +60,7 @@ set sized {}
 foreach member $members {
   set master [[ord::get_db] findMaster [lindex $member 1]]
   if {$master eq "NULL"} {
-    utl::error FLW 931 "spare master [lindex $member 1] is not in the library"
+    utl::error FLW 980 "spare master [lindex $member 1] is not in the library"
   }
   set sites [expr {[$master getWidth] / $site_width}]
   lappend sized [list {*}$member $sites]
@@ -324,7 +324,7 @@ proc plan {nx ny parity} {
       set y [expr {$bottom + round(double($height) * $b / $ny)}]
       set spot [nearest_spot $x $y [boxes $spots]]
       if {$spot eq {}} {
-        utl::error FLW 932 "no free spot for a spare cluster"
+        utl::error FLW 981 "no free spot for a spare cluster"
       }
       foreach box [concat $hard $soft] {
         lassign $box x1 y1 x2 y2
@@ -342,7 +342,7 @@ proc plan {nx ny parity} {
   for {set worst [farthest [centers $spots]]} {[lindex $worst 0] > $reach} {set worst [farthest [centers $spots]]} {
     set spot [nearest_spot [lindex $worst 1] [lindex $worst 2] [boxes $spots]]
     if {$spot eq {} || [incr added] > 100} {
-      utl::error FLW 933 [format "no spare cluster reaches (%.2f, %.2f)" \
+      utl::error FLW 982 [format "no spare cluster reaches (%.2f, %.2f)" \
         [expr {double([lindex $worst 1]) / $micron}] [expr {double([lindex $worst 2]) / $micron}]]
     }
     lappend spots $spot
@@ -379,7 +379,7 @@ foreach lattice $lattices {
 lassign $best spots moved added dropped nx ny parity
 set worst [farthest [centers $spots]]
 if {[lindex $worst 0] > $reach} {
-  utl::error FLW 934 "spare clusters leave a location [expr {double([lindex $worst 0]) / $micron}] um away"
+  utl::error FLW 983 "spare clusters leave a location [expr {double([lindex $worst 0]) / $micron}] um away"
 }
 
 # clusters numbered from the south-west, by row and then by x
@@ -450,5 +450,5 @@ puts [format "spares: %.0f um2, %.2f%% of %.0f um2 of logic, farthest location %
 # locations out of reach, so a share above the target is reported, not cut.
 set share [expr {$spare_area / $logic_area}]
 if {$share < 0.015 || $share > 0.02} {
-  utl::warn FLW 935 [format "spare share %.2f%% is outside the 1.5 to 2%% target" [expr {100 * $share}]]
+  utl::warn FLW 984 [format "spare share %.2f%% is outside the 1.5 to 2%% target" [expr {100 * $share}]]
 }

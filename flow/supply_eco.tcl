@@ -40,7 +40,7 @@ foreach name {VDD VSS} {
       break
     }
   }
-  utl::info FLW 951 "$name: $removed overlapping TopVia1 arrays removed"
+  utl::info FLW 985 "$name: $removed overlapping TopVia1 arrays removed"
 }
 
 # supply pins on a 10 nm step, so their edges sit on the 5 nm drawing grid

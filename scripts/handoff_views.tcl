@@ -100,7 +100,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 if {$dropped != [llength [all_inputs]]} {
-  utl::error FLW 960 "$dropped driving cells for [llength [all_inputs]] inputs in the $corner constraints"
+  utl::error FLW 986 "$dropped driving cells for [llength [all_inputs]] inputs in the $corner constraints"
 }
 set handle [open $work/model_$corner.sdc w]
 puts $handle [join $kept "\n"]

@@ -192,4 +192,4 @@ if {$step eq "top"} {
   exit
 }
 
-utl::error FLW 971 "unknown step $step"
+utl::error FLW 987 "unknown step $step"
