@@ -221,3 +221,28 @@ unchanged.
 Not checked by machine: a miter of the recentering unit with layer 5's cone engine, with
 and without mutant 18, was left undecided by ABC's ``pdr`` after 1,100 s, and no miter
 was built for 95. Both proofs are by hand, and sign-off still lists both survivors.
+
+After the repairs of 8ea7f87
+----------------------------
+
+The repairs of the settings staging copy, the return of a late stream and the status
+word (run record *RTL repairs after release 1.2*) add the bench runs ``resync`` and
+``staging`` to every configuration. CI on a clean clone of 96df4fb (run ``ci-96df4fb``)
+ran sign-off's lock, design, bench, coverage and mutants checks on both configurations:
+
+=============================  ==================  ==================
+figure                         five layers         six layers
+=============================  ==================  ==================
+bench items                    15 of 15            15 of 15
+lines covered                  99.879% (825/826)   99.879% (825/826)
+branches covered               99.699% (331/332)   99.699% (331/332)
+mutants caught                 28 of 30            28 of 30
+control mutants caught         16 of 20            16 of 20
+Verilator time of the runs     1.75 s              2.08 s
+=============================  ==================  ==================
+
+The line and branch not reached are still the default arm of the status select in
+``bvtx_config_cdc`` (now line 128). The survivors are those of the tables above: 5, 14,
+90, 93 and 96 at five layers and 5, 18, 90, 93 and 95 at six, with 104 in both the
+former 103 (``status_idle`` ignores the request). The new logic drew no mutant that
+survived.
