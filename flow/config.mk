@@ -82,6 +82,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BVTX_SRAM_CLOCK_LEAD = 1.0
+export BVTX_GATE_REACH = 50
 export HOLD_SLACK_MARGIN = 0.03
 
 # Repair of each mode in a session of its own, after the tree and after global routing,

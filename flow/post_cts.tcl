@@ -154,6 +154,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# gates beside their branches
+# The builder leaves a gate where placement put it, and the derivative's layer 2 cone
+# gate sat 217 um from the root of its branch: its sg13g2_slgcp_1 drove 46 fF, and the
+# branch was 0.2 ns late against the other cone engines, more than the routed skew repair
+# can take back. Each gate further than BVTX_GATE_REACH from the centre of its clock loads
+# is moved there.
+set gate_reach [expr {$::env(BVTX_GATE_REACH) * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} continue
+  set loads [clock_loads [[$inst findITerm GCLK] getNet]]
+  set sx 0
+  set sy 0
+  foreach pin $loads {
+    set box [[$pin getInst] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set box [$inst getBBox]
+  set x [expr {$sx / [llength $loads] - [$box getDX] / 2}]
+  set y [expr {$sy / [llength $loads] - [$box getDY] / 2}]
+  set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+  if {$distance <= $gate_reach} continue
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  utl::info FLW 988 [format "%s moved %.1f um to the centre of its clock loads" [$inst getName] \
+    [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+  incr moved
+}
+if {$moved} {
+  detailed_placement
+}
+
 # delay chains
 # The builder delays the faster branches with chains of buffers. With the roots beside the
 # pin and the bank gates on their gate, the branches behind a chain are late against

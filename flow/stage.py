@@ -93,6 +93,7 @@ OWN_SETTINGS = {
     "BVTX_SCAN_HOLD_MARGIN": ["route"],
     "BVTX_ROUTED_SKEW_TARGET": ["route"],
     "BVTX_SRAM_CLOCK_LEAD": ["cts"],
+    "BVTX_GATE_REACH": ["cts"],
 }
 
 
