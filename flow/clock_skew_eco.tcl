@@ -118,7 +118,8 @@ proc balance_clock_tree {target steps} {
       lappend ancestors([get_full_name $pin]) $inst
     }
   }
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [clock_slew_over]}]
   set resized {}
   set tabu {}
   lassign [skew_cost $pins] cost low high values
@@ -151,7 +152,8 @@ proc balance_clock_tree {target steps} {
     if {![llength $best]} break
     lassign $best inst new old
     $inst swapMaster [$db findMaster [lindex $::skew_sizes $new]]
-    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $electrical} {
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [clock_slew_over] > $electrical} {
       # a size that breaks a slew or capacitance limit is taken back and not tried again
       $inst swapMaster [$db findMaster [lindex $::skew_sizes $old]]
       dict set tabu "$inst $new" 1
@@ -163,6 +165,55 @@ proc balance_clock_tree {target steps} {
   }
   utl::info FLW 957 "skew after repair: [format {%.3f ns, earliest %.3f, latest %.3f} [expr {$high - $low}] $low $high], [dict size $resized] tree buffers resized"
   return [dict size $resized]
+}
+
+# Sign-off holds every register clock pin to 150 ps of slew at the typical corner, which
+# no limit of this session carries. The derivative's layer 0 cone branch reached 186 ps
+# there (0.254 ns at the slow corner), behind a sg13g2_buf_8 whose seven registers lay
+# 540 um away. Measured on that tree, a slow-corner slew is 1.4 to 1.5 times the typical
+# one, so a pin over LIMIT at the slow corner has the tree buffer that drives it sized up,
+# one size a pass, until no pin is over or no driver can grow. Returns the buffers sized.
+proc size_clock_slew {limit} {
+  set ::clock_slew_limit $limit
+  set db [ord::get_db]
+  set sized {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set drivers {}
+    set over 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+      if {[get_property $pin slew_max] <= $limit} continue
+      incr over
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set size [lsearch -exact $::skew_sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size + 1 >= [llength $::skew_sizes]} continue
+      dict set drivers [$inst getName] [list $inst $size]
+    }
+    utl::info FLW 989 "clock slew pass $pass: $over register clock pins over [format %.3f $limit] ns, [dict size $drivers] drivers to size"
+    if {![dict size $drivers]} break
+    dict for {name entry} $drivers {
+      lassign $entry inst size
+      $inst swapMaster [$db findMaster [lindex $::skew_sizes [expr {$size + 1}]]]
+      dict set sized $name 1
+      utl::info FLW 990 "$name sized to [lindex $::skew_sizes [expr {$size + 1}]] for clock slew"
+    }
+  }
+  return [dict size $sized]
+}
+
+# register clock pins over the clock slew limit, once size_clock_slew has set it
+proc clock_slew_over {} {
+  if {![info exists ::clock_slew_limit]} {
+    return 0
+  }
+  set over 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      incr over
+    }
+  }
+  return $over
 }
 
 # In shift the pclk registers take clk through the test clock mux, behind the tree's

@@ -83,6 +83,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BVTX_SRAM_CLOCK_LEAD = 1.0
 export BVTX_GATE_REACH = 50
+export BVTX_LEAF_REACH = 100
 export HOLD_SLACK_MARGIN = 0.03
 
 # Repair of each mode in a session of its own, after the tree and after global routing,
@@ -105,6 +106,7 @@ export BVTX_SCAN_HOLD_MARGIN = 0.10
 # register is at most this at the slow corner (flow/clock_skew_eco.tcl); the release
 # target is 0.40 ns, and the rest covers the nets routed again and sign-off's reading.
 export BVTX_ROUTED_SKEW_TARGET = 0.30
+export BVTX_ROUTED_CLOCK_SLEW = 0.20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

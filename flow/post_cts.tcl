@@ -82,6 +82,51 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
+# leaf buffers at their registers
+# The builder clusters the registers of a scattered unit by distance and places a
+# cluster's buffer between the clusters, so a cone engine's leaf could drive registers
+# 540 um away, whose clock pins broke sign-off's 150 ps clock slew limit at the typical
+# corner. A tree buffer that drives only registers and sits further than
+# BVTX_LEAF_REACH from their centre moves there, and the long wire goes to its input,
+# which drives no register.
+set leaf_reach [expr {$::env(BVTX_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set sx 0
+  set sy 0
+  set count 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm CLK] eq "NULL" \
+        || [string match *lgcp* [[$inst getMaster] getName]]} {
+      set count 0
+      break
+    }
+    set box [$inst getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {!$count} continue
+  set buffer [$driver getInst]
+  set box [$buffer getBBox]
+  set x [expr {$sx / $count - [$box getDX] / 2}]
+  set y [expr {$sy / $count - [$box getDY] / 2}]
+  set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+  if {$distance <= $leaf_reach} continue
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 991 "$moved leaf buffers moved to the centre of their registers"
+if {$moved} {
+  detailed_placement
+}
+
 # roots at the pin
 # The builder puts the roots of the gates' tree and of the register tree at the centre of
 # their sinks, so the pin's driver (sg13g2_buf_4 by the port limits) drove 1,100 um of

@@ -331,6 +331,7 @@ global_route -start_incremental
 # The clock tree's skew is repaired in the functional round, which runs first, so that
 # the repairs of both modes see the clock as it will stay.
 if {$::env(BVTX_MODE) eq "func"} {
+  size_clock_slew $::env(BVTX_ROUTED_CLOCK_SLEW)
   balance_clock_tree $::env(BVTX_ROUTED_SKEW_TARGET) 60
 } else {
   balance_test_leg $::env(BVTX_ROUTED_SKEW_TARGET)

@@ -92,8 +92,10 @@ OWN_SETTINGS = {
     "BVTX_ROUTED_HOLD_MARGIN": ["route"],
     "BVTX_SCAN_HOLD_MARGIN": ["route"],
     "BVTX_ROUTED_SKEW_TARGET": ["route"],
+    "BVTX_ROUTED_CLOCK_SLEW": ["route"],
     "BVTX_SRAM_CLOCK_LEAD": ["cts"],
     "BVTX_GATE_REACH": ["cts"],
+    "BVTX_LEAF_REACH": ["cts"],
 }
 
 
