@@ -646,9 +646,14 @@ the stock rule. A rule of twice the width and spacing on the trunk was planned, 
 routed ECO's incremental detailed route could not connect those nets (run record *Clock
 tree of release 1.1*, section Routing).
 
-The builder places each clock gate at the centre of what it drives, and the cone engines,
-the recentering unit, the seed buffer, the register file and the cluster decision start
-their branches there. The test clock mux stands at the centre of the APB registers and
+Each clock gate stands at the centre of what it drives, and the cone engines, the
+recentering unit, the seed buffer, the register file and the cluster decision start
+their branches there. The builder leaves a gate where placement put it, so the tree stage
+moves a gate that is more than ``BVTX_GATE_REACH`` (50 um) from the centre of its clock
+loads. It also moves a leaf buffer that drives only registers and is more than
+``BVTX_LEAF_REACH`` (100 um) from their centre, because the builder can cluster a
+scattered unit's registers around a buffer between the clusters, and a 500 um leaf wire
+breaks the clock slew limit of 150 ps at the typical corner. The test clock mux stands at the centre of the APB registers and
 its two gates. In ``shift`` its ``A1`` input comes from the ungated tree, and the APB
 branch behind it is part of the ``clk`` tree.
 
@@ -671,8 +676,11 @@ buffer a step, each step the one that most lowers the skew over every ``clk`` re
 among the buffers ahead of the five latest and the five earliest registers, until the
 skew is at most ``BVTX_ROUTED_SKEW_TARGET`` (0.30 ns) or no step helps. A buffer ahead of
 an SRAM clock pin keeps its size, and a step that brings a pin over its slew or
-capacitance limit is taken back. The functional round runs before the ``shift`` round, so
-that the hold repairs of both modes see the final clock.
+capacitance limit is taken back. Before it, a tree buffer ahead of a register clock pin
+over ``BVTX_ROUTED_CLOCK_SLEW`` (0.20 ns at the slow corner, which measured 1.4 to 1.5
+times the typical corner's slew) is sized up, and no skew step may bring a pin over that
+bound again. The functional round runs before the ``shift`` round, so that the hold
+repairs of both modes see the final clock.
 
 The targets of the tree at the slow corner are a mean latency of at most 2.0 ns and a
 skew of at most 0.40 ns over every ``clk`` register, by ``scripts/clock_groups.py`` and
