@@ -87,7 +87,10 @@ register's clock latency already taken off. At the chip level each bound must th
 be reduced by the longest clock latency of the registers behind the port. ``presetn``
 reaches reset synchronizers on both the ``pclk`` and the ``clk`` tree, so its reduced
 bound is pessimistic by the spread of their latencies (1.45 ns at the slow corner on
-route-7's clock tree database). The read-back writes the reduced bounds with the port constraints.
+route-7's clock tree database). The block also bounds ``presetn`` into
+``u_apb_core_reset`` to 4.0 ns, which the model does not carry, so the chip takes the
+tightest of the port's reduced bounds for all of its registers. The read-back writes the
+reduced bounds with the port constraints.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -133,6 +133,8 @@ if {$step eq "block"} {
   set text [string map [list "\\\n" ""] [read $handle]]
   close $handle
   set top [open $::env(BVTX_TOP_SDC) w]
+  set reset_bounds {}
+  set reset_latencies {}
   foreach line [split $text "\n"] {
     if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
            $line match command value options pin rest]} {
@@ -142,14 +144,20 @@ if {$step eq "block"} {
         set arrival [expr {-$arrival}]
       }
       puts $top "$command [format %.6f [expr {$value + $arrival}]] $options $rest"
-    } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+-from \[get_ports \{([^\}]+)\}\] (\S+)$} \
-                 $line match port value]} {
+    } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+-from \[get_ports \{([^\}]+)\}\] (?:-to (.+) )?(\S+)$} \
+                 $line match port to value]} {
       # The model's recovery arc already takes off the capture register's clock
-      # latency, which the bound ignores. The longest latency of the port's registers
-      # comes off the bound instead, so the chip never reads it optimistic.
+      # latency, which the bound ignores. The longest latency of the bound's registers
+      # comes off the bound instead, so the chip never reads it optimistic. A bound on
+      # some of the port's registers only (presetn into u_apb_core_reset) is not in the
+      # model, so the chip takes the port's tightest reduced bound for all of them.
       # The paths are released by the next timing query, so their ends are taken first.
       set ends {}
-      foreach path [find_timing_paths -from [get_ports $port] -path_delay max \
+      set options [list -from [get_ports $port]]
+      if {$to ne ""} {
+        lappend options -to [subst $to]
+      }
+      foreach path [find_timing_paths {*}$options -path_delay max \
                       -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [get_property $path endpoint]
       }
@@ -165,15 +173,20 @@ if {$step eq "block"} {
         utl::error FLW 972 "no register behind the bound on $port"
       }
       set longest [tcl::mathfunc::max {*}$latencies]
-      set spread [expr {$longest - [tcl::mathfunc::min {*}$latencies]}]
-      puts $out "spread\t$port\t$spread"
-      puts $top "set_max_delay -ignore_clock_latency [format %.6f [expr {$value - $longest}]] -from \[get_ports {$port}\]"
+      dict lappend reset_bounds $port [list [expr {$value - $longest}] $longest]
+      dict lappend reset_latencies $port {*}$latencies
     } elseif {[regexp {get_(cells|pins)|^set_timing_derate|^set_driving_cell|^current_design} $line]} {
       # the model carries the block's own exceptions
       continue
     } else {
       puts $top $line
     }
+  }
+  dict for {port bounds} $reset_bounds {
+    lassign [lindex [lsort -real -index 0 $bounds] 0] bound longest
+    set spread [expr {$longest - [tcl::mathfunc::min {*}[dict get $reset_latencies $port]]}]
+    puts $out "spread\t$port\t$spread"
+    puts $top "set_max_delay -ignore_clock_latency [format %.6f $bound] -from \[get_ports {$port}\]"
   }
   close $top
   close $out
