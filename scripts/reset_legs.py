@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -46,12 +47,11 @@ proc parasitics {} {
 
 parasitics
 set ::clock_tree_built $::env(LEGS_TREE)
-read_sdc $::env(BVTX_ROOT)/constraints/beaumaris_vtx_func.sdc
+read_sdc $::env(LEGS_SDC)
 emit PARASITICS [parasitics]
 
 # presetn launched on clk, its own exceptions removed, and paths through the clear pins
 unset_path_exceptions -from [get_ports presetn]
-unset_input_delay -clock pclk [get_ports presetn]
 set_input_delay 0.0 -clock clk [get_ports presetn]
 sta::set_preset_clr_arcs_enabled 1
 if {$::env(LEGS_EXTRA) ne ""} {
@@ -118,14 +118,27 @@ def fail(message):
     sys.exit(f"reset legs: {message}")
 
 
-def measure(database, corner, libraries, spef, tree, extra, threads):
+def constraints(folder):
+    """The functional constraints without presetn's input delay, which this check sets
+    on clk instead: a delay with a reference pin can be neither replaced nor unset."""
+    source = ROOT / "constraints" / "beaumaris_vtx_func.sdc"
+    lines = source.read_text().splitlines()
+    kept = [line for line in lines if not re.match(r"set_input_delay .*\[get_ports presetn\]\s*$", line)]
+    if len(kept) != len(lines) - 1:
+        fail(f"expected one input delay line of presetn in {source}, found {len(lines) - len(kept)}")
+    path = folder / "func_without_presetn_delay.sdc"
+    path.write_text("\n".join(kept) + "\n")
+    return path
+
+
+def measure(database, corner, libraries, spef, tree, extra, threads, sdc):
     label = f"{corner} corner"
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(TCL)
         script = handle.name
     environment = dict(os.environ, BVTX_ROOT=str(ROOT), PLATFORM_DIR=str(hold_classes.PLATFORM_DIR),
                        LEGS_LIBS=" ".join(str(path) for path in libraries), LEGS_DB=str(database),
-                       LEGS_SPEF=spef, LEGS_TREE="1" if tree else "0", LEGS_EXTRA=extra,
+                       LEGS_SPEF=spef, LEGS_TREE="1" if tree else "0", LEGS_EXTRA=extra, LEGS_SDC=str(sdc),
                        BVTX_RC_CORNER=corner, **NAMES)
     try:
         run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script],
@@ -195,6 +208,7 @@ def main():
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
     libraries = hold_classes.liberty_files()
+    sdc = constraints(folder)
 
     probe = hold_classes.openroad({"HOLD_LIBS": "", "HOLD_DB": str(database), "HOLD_PROBE": "1"}, arguments.threads,
                                   "database probe")["database"]
@@ -204,7 +218,8 @@ def main():
         spef = f"{stem}_{corner}.spef" if stem else ""
         if spef and not Path(spef).is_file():
             fail(f"no parasitics {spef}")
-        results.append(measure(database, corner, libraries[corner], spef, probe["tree"], extra, arguments.threads))
+        results.append(measure(database, corner, libraries[corner], spef, probe["tree"], extra, arguments.threads,
+                               sdc))
 
     lines = [f"APB reset legs of {database}", "clock tree built, clocks propagated" if probe["tree"]
              else "no clock tree, ideal clocks"]
