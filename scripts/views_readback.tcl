@@ -144,7 +144,7 @@ if {$step eq "block"} {
         set arrival [expr {-$arrival}]
       }
       puts $top "$command [format %.6f [expr {$value + $arrival}]] $options $rest"
-    } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+-from \[get_ports \{([^\}]+)\}\] (?:-to (.+) )?(\S+)$} \
+    } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+-from \[get_ports \{([^\}]+)\}\]\s+(?:-to (.+)\s+)?(\S+)$} \
                  $line match port to value]} {
       # The model's recovery arc already takes off the capture register's clock
       # latency, which the bound ignores. The longest latency of the bound's registers
