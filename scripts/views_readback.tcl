@@ -133,8 +133,6 @@ if {$step eq "block"} {
   set text [string map [list "\\\n" ""] [read $handle]]
   close $handle
   set top [open $::env(BVTX_TOP_SDC) w]
-  set reset_bounds {}
-  set reset_latencies {}
   foreach line [split $text "\n"] {
     if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
            $line match command value options pin rest]} {
@@ -149,10 +147,11 @@ if {$step eq "block"} {
       # The model's recovery arc already takes off the capture register's clock
       # latency, which the bound ignores. The longest latency of the bound's registers
       # comes off the bound instead, so the chip never reads it optimistic. A bound on
-      # some of the port's registers only (presetn into u_apb_core_reset) is not in the
-      # model, so the chip takes the port's tightest reduced bound for all of them.
+      # some of the port's registers only (presetn into u_apb_core_reset) is carried to
+      # the chip on the clock of those registers, the model's only trace of them.
       # The paths are released by the next timing query, so their ends are taken first.
       set ends {}
+      set clocks {}
       set options [list -from [get_ports $port]]
       if {$to ne ""} {
         lappend options -to [subst $to]
@@ -160,6 +159,7 @@ if {$step eq "block"} {
       foreach path [find_timing_paths {*}$options -path_delay max \
                       -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [get_property $path endpoint]
+        dict set clocks [get_name [get_property $path endpoint_clock]] 1
       }
       set latencies {}
       foreach end $ends {
@@ -173,20 +173,21 @@ if {$step eq "block"} {
         utl::error FLW 972 "no register behind the bound on $port"
       }
       set longest [tcl::mathfunc::max {*}$latencies]
-      dict lappend reset_bounds $port [list [expr {$value - $longest}] $longest]
-      dict lappend reset_latencies $port {*}$latencies
+      if {$to eq ""} {
+        set spread [expr {$longest - [tcl::mathfunc::min {*}$latencies]}]
+        puts $out "spread\t$port\t$spread"
+        puts $top "set_max_delay -ignore_clock_latency [format %.6f [expr {$value - $longest}]] -from \[get_ports {$port}\]"
+      } elseif {[dict size $clocks] == 1} {
+        puts $top "set_max_delay -ignore_clock_latency [format %.6f [expr {$value - $longest}]] -from \[get_ports {$port}\] -to \[get_clocks {[dict keys $clocks]}\]"
+      } else {
+        utl::error FLW 973 "the bound on $port into [subst $to] ends on [dict size $clocks] clocks"
+      }
     } elseif {[regexp {get_(cells|pins)|^set_timing_derate|^set_driving_cell|^current_design} $line]} {
       # the model carries the block's own exceptions
       continue
     } else {
       puts $top $line
     }
-  }
-  dict for {port bounds} $reset_bounds {
-    lassign [lindex [lsort -real -index 0 $bounds] 0] bound longest
-    set spread [expr {$longest - [tcl::mathfunc::min {*}[dict get $reset_latencies $port]]}]
-    puts $out "spread\t$port\t$spread"
-    puts $top "set_max_delay -ignore_clock_latency [format %.6f $bound] -from \[get_ports {$port}\]"
   }
   close $top
   close $out
