@@ -159,7 +159,10 @@ if {$step eq "block"} {
       foreach path [find_timing_paths {*}$options -path_delay max \
                       -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [get_property $path endpoint]
-        dict set clocks [get_name [get_property $path endpoint_clock]] 1
+        set clock [get_property $path endpoint_clock]
+        if {$clock ne "" && $clock ne "NULL"} {
+          dict set clocks [get_name $clock] 1
+        }
       }
       set latencies {}
       foreach end $ends {
