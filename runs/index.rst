@@ -575,6 +575,29 @@ remove or replace some of them, so the log's sums are not used here.
      - 654,202 and 720,578 placed
      - not counted
      - :doc:`base_1_3`
+   * - route-17, d6-route-5, d6-clocks-5
+     - 96df4fb, make signoff from a clean clone
+     - stopped in the routed ECO (block) and after routing (derivative); sign-off's clocks
+       check on d6-route-5 failed: skew 0.445 ns, clock slew 186 ps at the typical corner
+     - +0.136 (d6-route-5 by sign-off)
+     - 0
+     - +0.053 (fast)
+     - 0 (d6-route-5)
+     - not run
+     - not counted
+     - not counted
+     - :doc:`repairs`
+   * - route-18, d6-route-6
+     - 2947caf, make signoff from a clean clone (release run of release 1.2.1)
+     - signoff-13 and d6-signoff-4: SIGNOFF PASS, 28 checks each
+     - +0.059 and +0.050
+     - 0
+     - +0.016 and +0.048 (fast)
+     - 0
+     - 0
+     - 722,429 and 799,040
+     - 647 (10,348 um2) and 827 (13,327 um2)
+     - :doc:`repairs`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
@@ -615,7 +638,8 @@ Other records: :doc:`clock_tree` (latency, skew and hold buffers by group),
 :doc:`correlation` (the flow's timing against sign-off's on route-9),
 :doc:`placement_guides` (attempts to place the cluster decision in a box of its own),
 :doc:`base_1_3` (trials for the tape-out base of release 1.3: spares, scan hold, shift
-skew and the derivative's unit placement) and
+skew and the derivative's unit placement), :doc:`repairs` (the RTL repairs after release
+1.2, their bench runs and the release run of 2947caf) and
 :doc:`route_8` (the closure runs route-7 and route-8), :doc:`route_9` (the signed-off
 run route-9, built from an empty build folder) and :doc:`derivative` (the six-layer
 derivative's synthesis, runs and release run).
