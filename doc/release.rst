@@ -1,6 +1,80 @@
 Beaumaris-VTX release notes
 ===========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 repairs four faults of release 1.2 and lays out both configurations again.
+Its release run was ``make signoff`` from a clean checkout of 2947caf with an empty build
+folder and an empty HOME, both configurations side by side at 14 jobs, in 2 h 10 min. The
+block's ``signoff-13`` (flow run ``route-18``) and the derivative's ``d6-signoff-4``
+(``d6-route-6``) read ``SIGNOFF PASS`` with 28 checks, and ``signoff run --release`` on the
+same databases read ``SIGNOFF PASS`` with 29 checks for each. ``make views`` at 3ec6357
+with the read-back of c891bd2 read back every view of both; the flow's inputs are those of
+2947caf. The run record is *RTL repairs after release 1.2*.
+
+What changed
+~~~~~~~~~~~~
+
+* Settings staging: a transfer replaces the staging copy only once it is complete, so a
+  group that waits is neither lost to a newer transfer loaded just before an open nor to
+  an APB reset that discards the newer one (117 flops, ``incoming_settings``).
+* Late streams: a late stream leaves late without a swap only at the end of event of the
+  event it missed. Any other end of event is taken as in run, and the hits dropped while
+  late flag the event as ``lost``. One lost or extra end of event no longer keeps a
+  stream out of step.
+* The status word has no reset, so a read that meets the core reset returns a whole count.
+* ``presetn`` into ``u_apb_core_reset`` is bounded to 4.0 ns in ``func``, and
+  ``scripts/reset_legs.py`` checks the margin between the two legs of an APB reset at each
+  corner, in CI and in ``make signoff``. The hand-off read-back carries the bound to the
+  chip on ``clk``.
+* Bench runs ``resync`` and ``staging`` in every configuration. Both fail on the RTL of
+  release 1.2.
+* The layouts carry the spare cells and the routed ECO's ``shift`` round that had landed
+  for release 1.3.
+* The tree stage moves a clock gate more than 50 um from the centre of its clock loads and
+  a leaf buffer more than 100 um from its registers to that centre, and the routed ECO
+  sizes up a tree buffer ahead of a register clock pin over 0.20 ns of slew at the slow
+  corner. The first run after the RTL change (96df4fb) had left the derivative at
+  0.445 ns of skew and 186 ps of clock slew at the typical corner.
+* The specification, interface and integration notes state the new rules, the restart
+  and status-read timing around a core reset, the held flags dropped at a core reset,
+  when the defaults are complete after an APB reset, and that ``pclk`` may stop between
+  accesses.
+
+Figures
+~~~~~~~
+
+=======================================  ====================  ====================
+figure                                   block (route-18)      derivative
+                                                               (d6-route-6)
+=======================================  ====================  ====================
+setup, ``func``, slow corner             +0.059 ns             +0.050 ns
+hold, every mode and corner              +0.016 ns             +0.048 ns
+``clk`` skew by sign-off                 0.290 ns              0.274 ns
+skew, mean latency by the script         0.305, 2.496 ns       0.288, 2.691 ns
+power, peak workload                     55.68 mW              64.04 mW
+clock tree power                         10.61 mW              11.48 mW
+static drop, worst rail                  0.322%                0.301%
+current density at 1.25 times            41.5% of the 70%      64.7% of the 70%
+APB reset leg margin                     +8.242 ns             +8.073 ns
+hold buffers and delay cells             647 (10,348 um2)      827 (13,327 um2)
+cell area                                722,429 um2           799,040 um2
+=======================================  ====================  ====================
+
+What stayed open
+~~~~~~~~~~~~~~~~
+
+* The block's mean latency target of 2.0 ns stays missed (2.496 ns).
+* Setup is thin in both configurations (+0.059 and +0.050 ns), and the block's hold is
+  +0.016 ns on APB inputs in ``shift``.
+* The reset leg check of 2947caf could not read a routed database. Its repair (fad613f)
+  was run on the release run's databases afterwards, outside ``make signoff``.
+* The derivative's units are not held where the plan puts them, and the rest of release
+  1.3 (spare share, revision B's change stage) waits.
+* The records, pictures, ``runs/signoff.csv`` as the release run wrote it and the
+  documents landed after 2947caf; the tag is on the commit that adds them.
+
 Release 1.2
 -----------
 
