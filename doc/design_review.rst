@@ -160,9 +160,13 @@ Second review
      - An APB reset during a transfer changes the applied copy while the core loads it,
        leaving mixed bits in staging.
      - serious
-     - The core takes the APB reset synchronously and discards a staging copy loaded
-       fewer than four cycles before it.
-     - ``test=settings`` (APB reset in mid-transfer)
+     - The core takes the APB reset synchronously and discards a copy loaded fewer than
+       four cycles before it, keeping an older complete one in staging. The leg of
+       ``presetn`` into ``u_apb_core_reset`` is bounded to 4.0 ns so that the clear
+       reaches the core by the next ``clk`` edge.
+     - ``test=settings`` and ``test=staging`` (APB reset in mid-transfer), and
+       ``scripts/reset_legs.py`` on each placed and routed database (+8.242 and
+       +8.073 ns on route-18 and d6-route-6)
    * - S5
      - Capture (``test_mode`` 1, ``scan_en`` 0) is timed in no mode, so hold between the
        two clock trees is never checked.
