@@ -217,7 +217,13 @@ a status read during the core reset                  completes with ``apb_slverr
                                                      after ``rst_n`` falls
 a status read set up at the first to fourth          completes with ``apb_slverr``
 ``pclk`` edge after ``rst_n`` rises                  while the slave still sees the
-                                                     core in reset, else normally
+                                                     core in reset, else normally;
+                                                     after a core reset that met a
+                                                     status read under way, one set
+                                                     up at the third or fourth edge
+                                                     may instead complete in its
+                                                     second access cycle with
+                                                     ``apb_rdata`` 0
 an access whose setup phase is at the first          waits, then completes normally
 ``pclk`` edge after ``presetn`` rises
 a hit beat at the first edge after ``rst_n`` rises   dropped (stream in halt)
