@@ -43,14 +43,16 @@ the mux's ``A1`` input, one to three, each the size that lowers the skew over ev
 ``clk`` register most (``balance_test_leg`` in ``flow/clock_skew_eco.tcl``). ``A1`` is
 not selected in ``func``, so ``func`` timing does not change.
 
-Hold of scan paths
-~~~~~~~~~~~~~~~~~~
+Hold of scan paths and port inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The thinnest hold at the fast corner was on scan paths: a flop's ``Q`` straight into the
 ``SCD`` pin of its chain neighbour on a later branch of the tree, where the routed
 repair stops at its 0.03 ns margin. In the routed ECO's ``shift`` round every ``SCD``
 pin with less than 0.10 ns of hold (``BVTX_SCAN_HOLD_MARGIN``) gets a delay cell ahead of
-it. Only the scan path is lengthened, and shift setup has over 14 ns of slack.
+it. Only the scan path is lengthened, and shift setup has over 14 ns of slack. The same
+round gives a delay cell to a ``D`` or ``RESET_B`` pin that a port feeds with less than
+0.10 ns of hold in ``shift`` (*Beaumaris-VTX specification*, section Timing budget).
 
 Revision B
 ----------

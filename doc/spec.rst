@@ -723,6 +723,19 @@ that leg at the next edge plus the hold slack of the leg through ``u_apb_reset``
 applied copy at the loading edge, with ``presetn`` launched on ``clk``, which must not be
 negative. There are no multicycle paths.
 
+After routing, the routed ECO's functional round first sizes or buffers the weak drivers
+of long nets on every path within ``BVTX_ROUTED_SETUP_WINDOW`` (0.30 ns) of setup at the
+slow corner, because the timing repair that follows works only below its 0.03 ns margin:
+a buffer or inverter of drive 1 or 2 on over 60 fF is sized to drive 4, and another
+logic cell of drive 1 or 2 on over 60 fF gets an ``sg13g2_buf_8`` that takes its loads.
+In ``shift`` the tester's inputs count from the register nearest the mean ``clk``
+arrival, while the ``pclk`` registers take ``clk`` behind the test clock mux and their
+gates, later. The ``shift`` round therefore gives a delay cell to each ``D`` or
+``RESET_B`` pin that a port feeds with under ``BVTX_SCAN_HOLD_MARGIN`` (0.10 ns) of hold,
+as to each ``SCD`` pin, unless a register path into it has less than one ``func`` period
+plus 1 ns of ``shift`` setup to spare. A delay cell takes under 0.5 ns at the slow
+corner, well inside the port budgets above.
+
 Ports
 -----
 

@@ -100,7 +100,10 @@ export BVTX_SHIFT_HOLD_MARGIN = 0.1
 # ECO of the routed design on sign-off's parasitics. The margins cover the nets that the
 # ECO itself routes again.
 export BVTX_ROUTED_SETUP_MARGIN = 0.03
+# weak drivers of long nets on paths within this window are sized or buffered first
+export BVTX_ROUTED_SETUP_WINDOW = 0.30
 export BVTX_ROUTED_HOLD_MARGIN = 0.03
+# in shift, scan inputs and pins that a port feeds get a delay cell under this hold
 export BVTX_SCAN_HOLD_MARGIN = 0.10
 # The clock tree's buffers are sized on the routed wires until the skew over every clk
 # register is at most this at the slow corner (flow/clock_skew_eco.tcl); the release

@@ -224,16 +224,22 @@ proc slew_drivers {names} {
 # A net that leaves an SRAM channel can be far longer on the extracted wires than on the
 # global route, and repair_timing could not rebuffer it on the routed database (RSZ-0075):
 # in d6-route-1 an sg13g2_o21ai_1 in layer 5's channel drove 146 fF over the upper SRAM to
-# the cone engine, 1.7 ns, and missed setup by 0.12 ns. On each path within the routed
-# setup margin, a logic cell of drive 1 or 2 that drives over 60 fF gets a sg13g2_buf_8
+# the cone engine, 1.7 ns, and missed setup by 0.12 ns. On each path within the window
+# given, a logic cell of drive 1 or 2 that drives over 60 fF gets a sg13g2_buf_8
 # beside it, which takes over the net's loads, and a buffer or inverter of drive 1 or 2
 # is sized to 4. Clock nets are left to the skew repair. Returns the number of edits.
-proc buffer_setup_drivers {} {
+#
+# The functional round first runs it on every path within a wider window, ahead of
+# repair_timing, which works only below its margin: route-18's worst path (+0.059 ns)
+# carried u_recenter/search_index to layer 4's addr_q through six sg13g2_buf_1 and _2 of
+# placement's repair, each on 105 to 261 fF of wire (0.67 to 0.96 ns a stage), and an
+# sg13g2_nand2_1 in the map that drove 195 fF (1.42 ns).
+proc buffer_setup_drivers {window} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   set drivers [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 20 \
-      -unique_paths_to_endpoint -slack_max $::env(BVTX_ROUTED_SETUP_MARGIN)] {
+      -unique_paths_to_endpoint -slack_max $window] {
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
       set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -257,8 +263,8 @@ proc buffer_setup_drivers {} {
     set inst [$pin getInst]
     if {[regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName] -> kind]} {
       $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
-      utl::info FLW 959 [format "%s drove %.0f fF on a failing path, sized to sg13g2_%s_4" $name \
-        [expr {$cap * 1e15}] $kind]
+      utl::info FLW 959 [format "%s drove %.0f fF on a path within %.2f ns, sized to sg13g2_%s_4" \
+        $name [expr {$cap * 1e15}] $window $kind]
       continue
     }
     while {[$block findInst setup_buffer_$index] ne "NULL" || [$block findNet setup_net_$index] ne "NULL"} {
@@ -281,8 +287,8 @@ proc buffer_setup_drivers {} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
-    utl::info FLW 958 [format "%s drove %.0f fF on a failing path, buffered by setup_buffer_%d" $name \
-      [expr {$cap * 1e15}] $index]
+    utl::info FLW 958 [format "%s drove %.0f fF on a path within %.2f ns, buffered by setup_buffer_%d" \
+      $name [expr {$cap * 1e15}] $window $index]
   }
   return [dict size $drivers]
 }
@@ -291,16 +297,42 @@ proc buffer_setup_drivers {} {
 # SCD pin of its neighbour in the chain on a later branch of the tree (0.040 ns into
 # u_recenter on route-16), where the repair stops at its margin. A delay cell ahead of
 # each SCD pin below the scan margin moves only the shift path, which has over 14 ns of
-# setup to spare. Returns the number of cells inserted.
-proc pad_scan_hold {margin} {
+# setup to spare.
+#
+# In shift, the tester's inputs count from the register nearest the mean clk arrival,
+# while the pclk registers sit behind the test clock mux and their gates, 0.18 ns later
+# at the fast corner on route-18. A write-data port reaches u_apb_regs/working_q through
+# an input buffer and one gate, so those D pins held 0.016 to 0.05 ns there after the
+# repair, which stops at the routed margin, and presetn's removal at u_apb_reset 0.038 ns.
+# A D or RESET_B pin whose thinnest hold path starts at an input port gets a delay cell
+# too, unless a register path into it has less than one func period plus 1 ns of shift
+# setup to spare. The ports' own paths had 2.1 ns of func setup at the slow corner on
+# route-18 (hit ports, 3.3 ns of 8.333) and the resets' over 1.5 ns, and a delay cell
+# takes under 0.5 ns there. Returns the number of cells inserted.
+proc pad_thin_hold {margin} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set pins [dict create]
+  set port_ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
       -unique_paths_to_endpoint -slack_max $margin] {
     set pin [$path_end pin]
-    if {[get_property $pin lib_pin_name] ne "SCD"} continue
+    set lib_pin [get_property $pin lib_pin_name]
+    if {$lib_pin eq "SCD"} {
+      dict set pins [get_full_name $pin] [sta::sta_to_db_pin $pin]
+    } elseif {$lib_pin in {D RESET_B} && [[get_property $path_end startpoint] is_top_level_port]} {
+      lappend port_ends $pin
+    }
+  }
+  # a path search of its own for each pin, once the list above is no longer read; 8.333 ns
+  # is the func period of clk
+  set floor [expr {[get_property [get_clocks clk] period] - 8.333 + 1.0}]
+  set from_ports 0
+  foreach pin $port_ends {
+    set paths [find_timing_paths -from [all_registers -clock_pins] -to $pin -path_delay max]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $floor} continue
     dict set pins [get_full_name $pin] [sta::sta_to_db_pin $pin]
+    incr from_ports
   }
   set index 0
   dict for {name pin} $pins {
@@ -318,7 +350,8 @@ proc pad_scan_hold {margin} {
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $branch
   }
-  utl::info FLW 964 "[dict size $pins] scan inputs under [format %.2f $margin] ns of hold got a delay cell"
+  utl::info FLW 964 "[expr {[dict size $pins] - $from_ports}] scan inputs under [format %.2f $margin] ns of hold got a delay cell"
+  utl::info FLW 965 "$from_ports register inputs and resets fed from a port under [format %.2f $margin] ns of hold got a delay cell"
   return [dict size $pins]
 }
 
@@ -338,11 +371,14 @@ if {$::env(BVTX_MODE) eq "func"} {
 }
 size_slew_drivers
 repair_design -slew_margin 10 -cap_margin 10
+if {$::env(BVTX_MODE) eq "func"} {
+  buffer_setup_drivers $::env(BVTX_ROUTED_SETUP_WINDOW)
+}
 repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
   -hold_margin $::env(BVTX_ROUTED_HOLD_MARGIN) -skip_buffer_removal -repair_tns 100 \
   -match_cell_footprint -verbose
 if {$::env(BVTX_MODE) eq "shift"} {
-  pad_scan_hold $::env(BVTX_SCAN_HOLD_MARGIN)
+  pad_thin_hold $::env(BVTX_SCAN_HOLD_MARGIN)
 }
 detailed_placement
 check_placement -verbose
@@ -385,7 +421,7 @@ report_worst_slack -min
 for {set round 3} {$round <= 4 && $::env(BVTX_MODE) eq "func" && [sta::worst_slack_cmd max] < 0} {incr round} {
   snapshot
   global_route -start_incremental
-  buffer_setup_drivers
+  buffer_setup_drivers $::env(BVTX_ROUTED_SETUP_MARGIN)
   repair_timing -setup_margin $::env(BVTX_ROUTED_SETUP_MARGIN) \
     -hold_margin $::env(BVTX_ROUTED_HOLD_MARGIN) -skip_buffer_removal -repair_tns 100 \
     -match_cell_footprint -verbose

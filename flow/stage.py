@@ -89,6 +89,7 @@ OWN_SETTINGS = {
     "BVTX_SHIFT_SETUP_MARGIN": ["cts", "grt"],
     "BVTX_SHIFT_HOLD_MARGIN": ["cts", "grt"],
     "BVTX_ROUTED_SETUP_MARGIN": ["route"],
+    "BVTX_ROUTED_SETUP_WINDOW": ["route"],
     "BVTX_ROUTED_HOLD_MARGIN": ["route"],
     "BVTX_SCAN_HOLD_MARGIN": ["route"],
     "BVTX_ROUTED_SKEW_TARGET": ["route"],
