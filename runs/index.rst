@@ -598,6 +598,18 @@ remove or replace some of them, so the log's sums are not used here.
      - 722,429 and 799,040
      - 647 (10,348 um2) and 827 (13,327 um2)
      - :doc:`repairs`
+   * - margin-t1, margin-t2, margin-t3, margin-t4
+     - changes of 5bcc871 to the routed rounds, uncommitted on bca122d, run on copies of
+       route-18's and d6-route-6's ``5_2_route.odb``
+     - routed rounds only, figures by OpenSTA on each trial's extraction, not sign-off
+     - +0.053, +0.053, +0.629 and +0.207
+     - 0
+     - +0.039, +0.055, +0.049 and +0.048 (fast)
+     - not run
+     - not run
+     - not counted
+     - 87, 89, 91 and 18 delay cells added
+     - :doc:`margins`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
@@ -639,7 +651,8 @@ Other records: :doc:`clock_tree` (latency, skew and hold buffers by group),
 :doc:`placement_guides` (attempts to place the cluster decision in a box of its own),
 :doc:`base_1_3` (trials for the tape-out base of release 1.3: spares, scan hold, shift
 skew and the derivative's unit placement), :doc:`repairs` (the RTL repairs after release
-1.2, their bench runs and the release run of 2947caf) and
+1.2, their bench runs and the release run of 2947caf), :doc:`margins` (the causes of
+release 1.2.1's thin setup and hold, the routed ECO's changes and their trials) and
 :doc:`route_8` (the closure runs route-7 and route-8), :doc:`route_9` (the signed-off
 run route-9, built from an empty build folder) and :doc:`derivative` (the six-layer
 derivative's synthesis, runs and release run).
