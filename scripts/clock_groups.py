@@ -23,6 +23,8 @@ CORNERS = {
 }
 # spare flops have their clock pins on ties, apart from the tree
 SPARE_FLOP = re.compile(r"spare_\d+_flop/CLK")
+# spare cells as the floorplan's spare step names them, spare_<cluster>_<kind>
+SPARE_CELL = re.compile(r"spare_\d+_\w+")
 REGION_COLUMNS = 4
 REGION_ROWS = 2
 
@@ -519,7 +521,9 @@ def extremes(details, count=5):
 def hold_buffers(data, sram_master=SRAM):
     buffers = {item["name"]: item for item in data["buffers"]}
     named = {name for name in buffers if re.fullmatch(r"hold\d+", name.rsplit("/", 1)[-1])}
-    delay_cells = {name for name, item in buffers.items() if "dlygate" in item["master"]}
+    # the spare kit's delay cells are no repair, and are counted apart
+    spares = {name for name, item in buffers.items() if SPARE_CELL.fullmatch(name) and "dlygate" in item["master"]}
+    delay_cells = {name for name, item in buffers.items() if "dlygate" in item["master"]} - spares
     counted = named | delay_cells
 
     # endpoints past any chain of buffers
@@ -578,7 +582,8 @@ def hold_buffers(data, sram_master=SRAM):
 
     lines = ["hold buffers",
              f"{len(counted)} cells, {area:.0f} um2: {len(named)} named hold<N> by repair_timing, "
-             f"{len(delay_cells)} delay cells (dlygate), {len(named & delay_cells)} both"]
+             f"{len(delay_cells)} delay cells (dlygate), {len(named & delay_cells)} both; "
+             f"{len(spares)} spare delay cells apart"]
     lines.append("masters: " + ", ".join(f"{master} {count}" for master, count in by_master.most_common()))
     lines.append("chains of hold buffers in series: " + ", ".join(
         f"{length} deep {count}" for length, count in sorted(chains.items())))

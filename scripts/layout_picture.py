@@ -7,7 +7,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-CLOCK_PREFIXES = ("clkbuf", "clkload", "delaybuf")
+CLOCK_PREFIXES = ("clkbuf", "clkload", "delaybuf", "test_leg_delay")
 
 UNIT_COLOURS = {
     "u_cluster_decision": 0xD62728,
@@ -33,7 +33,11 @@ OTHER_GROUPS = {
     "hold buffers and delay cells": 0xFF00FF,
     "repair buffers and ties": 0xA8A8A8,
     "antenna diodes": 0x5C5C00,
+    "spare cells and their ties": 0x00B050,
 }
+
+# spare cells and ties as the floorplan's spare step names them, spare_<cluster>_<kind>
+SPARE_NAME = re.compile(r"spare_\d+_\w+")
 
 SMALL_UNIT = 50
 SMALL_UNIT_COLOUR = 0x7F7F7F
@@ -89,6 +93,8 @@ def group_of(name, master, master_type, source):
     name = name.replace("\\", "")
     if name.startswith(CLOCK_PREFIXES):
         return "clock tree"
+    if SPARE_NAME.fullmatch(name):
+        return "spare cells and their ties"
     # hold buffers at any level and delay cells of any name, as clock_groups.py counts them
     if re.fullmatch(r"hold\d+", name.rsplit("/", 1)[-1]) or "dlygate" in master:
         return "hold buffers and delay cells"
