@@ -99,6 +99,9 @@ step "current density within its limit" \
   python3 scripts/current_density.py $cases/current_density/within_limit --shapes $cases/current_density/shapes.tsv
 step "current density rejects a segment over its limit" \
   rejects python3 scripts/current_density.py $cases/current_density/over_limit --shapes $cases/current_density/shapes.tsv
+step "port slack table on a good input" python3 scripts/port_slack_table.py $cases/port_slack/good
+step "port slack table rejects a port in no group" \
+  rejects python3 scripts/port_slack_table.py $cases/port_slack/unknown_port
 
 echo
 for name in "${failures[@]}"; do
