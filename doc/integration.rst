@@ -64,11 +64,12 @@ inputs must keep it as slack. With the chip's derates the outputs read pessimist
 instead, by 5% of the reference pin's latency (69 to 156 ps at the slow corner, measured
 on the clock tree database of route-7 with placement estimates).
 
-The largest allowances on route-16's routed database (release 1.2, ``make views``, run
-views-16) are 587 ps of setup (``hit_eta[27]``) and 313 ps of hold (``scan_in[4]``) at the
-slow corner, 345 and 192 ps at the typical one and 213 and 126 ps at the fast one
-(route-12, release 1.1: 588 and 315 ps at the slow corner). On route-9's (run
-views-9, release 1.0) they were 513 and 341 ps at the slow corner.
+The largest allowances on route-19's routed database (release 1.2.2, ``make views`` on the
+release run's databases, run views-19) are 497 ps of setup (``hit_phi[25]``) and 299 ps
+of hold (``hit_phi[28]``) at the slow corner, 288 and 185 ps at the typical one and 180
+and 122 ps at the fast one. On route-16's (release 1.2, run views-16) they were 587 and
+313 ps at the slow corner, on route-12's (release 1.1) 588 and 315 ps, and on route-9's
+(run views-9, release 1.0) 513 and 341 ps.
 
 Port constraints at the chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,9 +166,11 @@ stand-alone constraints to 0.0 ps in both modes at every corner, and the models 
 to 3.9 ps (slow), 4.0 ps (typical) and 4.1 ps (fast), within the measured allowances.
 The wires from the ``dec_data`` drivers to their ports take up to 189 ps at the slow
 corner (``dec_data[8]``), and the early arrival came up to 1.8, 0.8 and 0.4 ps before
-the late one at the slow, typical and fast corners. On route-9 the same read-back with
-the fast model read as the slow one failed 599 port slacks; that bad input was not run
-again on route-12.
+the late one at the slow, typical and fast corners. On route-19's views (run views-19)
+the models in a top read to 4.2, 4.4 and 4.0 ps, the ``dec_data`` wires up to 187 ps
+(``dec_data[10]``), and the early arrival came up to 1.4, 0.6 and 0.3 ps before the late
+one. On route-9 the same read-back with the fast model read as the slow one failed 599
+port slacks; that bad input was not run again on route-12.
 
 The Liberty check was seen to fail on a model with the setup arc of ``hit_valid[0]``
 removed (``tests/cases/views/missing_arc.py`` writes it from a fresh model), and the model
@@ -225,21 +228,28 @@ In ``shift`` the APB registers are clocked from ``clk`` through the test clock m
 Port timing
 ~~~~~~~~~~~
 
-Worst port slacks of route-16 under the committed constraints, with each corner's
-extracted parasitics and propagated clocks (``make views``, run views-16, the port tables
-it writes for the stand-alone constraints). Setup is given at the slow corner and hold at the fast
+Worst port slacks of route-19 (release 1.2.2) under the committed constraints, with each
+corner's extracted parasitics and propagated clocks (``make views``, run views-19, from
+the port tables it writes for the stand-alone constraints, printed by
+``scripts/port_slack_table.py``). Setup is given at the slow corner and hold at the fast
 one, where each is worst.
 
 ==========================  ===================  ===================  ===================  ===================
 ports                       setup, func (ns)     hold, func (ns)      setup, shift (ns)    hold, shift (ns)
 ==========================  ===================  ===================  ===================  ===================
-``hit_*``, ``seed_*``       2.104                0.041                20.409               0.041
-``dec_*``                   1.743                0.237                20.938               0.237
-``apb_*``, ``presetn``      6.719                0.156                17.832               0.139
-``scan_in``, ``scan_en``    2.093                0.146                15.900               0.146
-``scan_out``                2.224                0.205                21.419               0.205
-``rst_n``                   4.914                0.171                18.414               0.171
+``hit_*``, ``seed_*``       2.096                0.097                20.391               0.099
+``dec_*``                   2.011                0.205                21.216               0.202
+``apb_*``, ``presetn``      1.554                0.143                18.833               0.055
+``scan_in``, ``scan_en``    2.544                0.102                16.819               0.105
+``scan_out``                2.304                0.165                21.509               0.162
+``rst_n``                   5.054                0.183                18.462               0.186
 ==========================  ===================  ===================  ===================  ===================
+
+The setup slack of ``presetn`` in ``func`` is that of its 4.0 ns bound into
+``u_apb_core_reset``. Since release 1.2.2 an input register or reset synchronizer that a
+port feeds with under 0.10 ns of hold in ``shift`` has a delay cell ahead of it, which
+raised the worst input hold from 0.041 ns (route-16) to 0.097 ns in ``func`` and from
+0.016 ns (route-18, release 1.2.1) to 0.055 ns in ``shift``.
 
 Settings
 --------
@@ -330,7 +340,9 @@ The derivative is integrated as the block is. Its views are built by ``make view
 LAYERS=6`` into ``build/vtx6/views`` with the same file names, and everything above holds
 for it except the figures of this section. Its figures are those of flow run
 d6-route-4 (release run of 57517ad, release 1.2), its sign-off run d6-signoff-3 and its
-views run d6-views-4. The pin spans are the same in d6-route-3 and d6-route-4.
+views run d6-views-4, except those of section Views, which are of d6-route-7 (release run
+of 5bcc871, release 1.2.2) and its views run d6-views-7. The pin spans are the same in
+d6-route-3 and d6-route-4.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -407,28 +419,29 @@ at the same scale, with the cells placed otherwise.
 Views
 ~~~~~
 
-``make views LAYERS=6`` (run d6-views-4) read back every view: port slacks of the
-stand-alone constraints to 0.0 ps in both modes at every corner, and the models in a top
-to 2.6 ps (slow), 2.8 ps (typical) and 3.5 ps (fast), within the measured allowances. The
-largest input allowances at the slow corner are 564 ps of setup (``scan_in[2]``) and
-305 ps of hold (``seed_eta[3]``); the wires from the drivers to the ports take up to
-144.5 ps (``scan_out[1]``), and the early arrival at an output comes up to 2.1 ps before
-the late one (``apb_rdata[3]``). The views of d6-route-3 had failed this read-back at
+``make views LAYERS=6`` on d6-route-7 (release 1.2.2, run d6-views-7) read back every
+view: port slacks of the stand-alone constraints to 0.0 ps in both modes at every corner,
+and the models in a top to 4.4 ps (slow), 4.5 ps (typical) and 6.0 ps (fast), within the
+measured allowances. The largest input allowances at the slow corner are 582 ps of setup
+(``hit_eta[27]``) and 313 ps of hold (``hit_eta[31]``); the wires from the drivers to the
+ports take up to 166.2 ps (``dec_data[12]``), and the early arrival at an output comes up
+to 0.9 ps before the late one (``apb_rdata[9]``). On d6-route-4 (run d6-views-4) the
+models read to 2.6, 2.8 and 3.5 ps. The views of d6-route-3 had failed this read-back at
 ``scan_in[6]``, whose chain then started on a ``pclk`` register behind the clock
 crossing's ``set_max_delay``; every chain now starts on a ``clk`` flop.
 
-Worst port slacks of d6-route-4 under the committed constraints (run d6-views-4), setup
-at the slow corner and hold at the fast one:
+Worst port slacks of d6-route-7 under the committed constraints (run d6-views-7, printed
+by ``scripts/port_slack_table.py``), setup at the slow corner and hold at the fast one:
 
 ==========================  ===================  ===================  ===================  ===================
 ports                       setup, func (ns)     hold, func (ns)      setup, shift (ns)    hold, shift (ns)
 ==========================  ===================  ===================  ===================  ===================
-``hit_*``, ``seed_*``       2.125                0.074                20.431               0.072
-``dec_*``                   1.648                0.263                20.842               0.265
-``apb_*``, ``presetn``      7.292                0.151                18.413               0.130
-``scan_in``, ``scan_en``    2.964                0.134                14.892               0.132
-``scan_out``                1.333                0.133                20.526               0.135
-``rst_n``                   4.347                0.333                18.369               0.288
+``hit_*``, ``seed_*``       1.923                0.132                20.218               0.134
+``dec_*``                   1.192                0.280                20.397               0.278
+``apb_*``, ``presetn``      1.289                0.158                18.223               0.083
+``scan_in``, ``scan_en``    2.453                0.166                17.096               0.169
+``scan_out``                1.543                0.178                20.747               0.176
+``rst_n``                   4.251                0.336                17.765               0.339
 ==========================  ===================  ===================  ===================  ===================
 
 Revision B

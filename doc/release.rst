@@ -1,6 +1,68 @@
 Beaumaris-VTX release notes
 ===========================
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 takes back the setup and hold margins that release 1.2.1 left thin, by two
+changes to the routed ECO, and lays out both configurations again. Its release run was
+``make signoff`` from a clean checkout of 5bcc871 with an empty build folder and an empty
+HOME, both configurations side by side at 14 jobs, in 2 h 16 min. The block's
+``signoff-14`` (flow run ``route-19``) and the derivative's ``d6-signoff-5``
+(``d6-route-7``) read ``SIGNOFF PASS`` with 28 checks, and ``signoff run --release`` on the same
+databases read ``SIGNOFF PASS`` with 29 checks for each. ``make views`` on the same
+databases read back every view of both (views-19, d6-views-7), and the integration notes'
+port tables are those views'.
+The run record is *Routed margins of release 1.2.2*.
+
+What changed
+~~~~~~~~~~~~
+
+* The routed ECO's functional round sizes or buffers the weak drivers (drive 1 or 2 on
+  over 60 fF) of every path within 0.30 ns of setup before its timing repair
+  (``BVTX_ROUTED_SETUP_WINDOW``). Before, this step ran only after a setup miss.
+* The routed ECO's ``shift`` round gives a delay cell to each ``D`` or ``RESET_B`` pin
+  that a port feeds with under 0.10 ns of hold, as to scan inputs.
+* The interface's access ordering states the outcome of a status read set up at the third
+  or fourth ``pclk`` edge after a short core reset that met a status read under way. The
+  RTL is unchanged, and the synthesized netlists are those of release 1.2.1.
+* The APB reset leg check ran inside ``make signoff`` on the final databases.
+* Hold buffers and delay cells are counted without the spare kit's delay cells (74 and
+  84), which release 1.2.1 counted in: its 647 and 827 are 573 and 743 without them. The
+  layout pictures show spare cells and their ties as a group of their own.
+
+Figures
+~~~~~~~
+
+=======================================  ====================  ====================
+figure                                   block (route-19)      derivative
+                                                               (d6-route-7)
+=======================================  ====================  ====================
+setup, ``func``, slow corner             +0.616 ns             +0.261 ns
+hold, every mode and corner              +0.049 ns             +0.048 ns
+``clk`` skew by sign-off                 0.294 ns              0.301 ns
+skew, mean latency by the script         0.309, 2.495 ns       0.316, 2.689 ns
+power, peak workload                     55.68 mW              64.04 mW
+clock tree power                         10.61 mW              11.48 mW
+static drop, worst rail                  0.322%                0.301%
+current density at 1.25 times            41.4% of the 70%      64.4% of the 70%
+APB reset leg margin                     +8.321 ns             +8.073 ns
+hold buffers and delay cells, spares     624 (9,879 um2)       749 (12,042 um2)
+apart
+cell area                                723,340 um2           799,220 um2
+=======================================  ====================  ====================
+
+What stayed open
+~~~~~~~~~~~~~~~~
+
+* The block's mean latency target of 2.0 ns stays missed (2.495 ns).
+* Hold stays under 0.05 ns in both configurations (+0.049 and +0.048 ns).
+* The derivative's units are not held where the plan puts them; its setup margin comes
+  from the routed ECO. The rest of release 1.3 (spare share, revision B's change stage)
+  waits.
+* The records, pictures, ``runs/signoff.csv`` as the release run wrote it and the
+  documents landed after 5bcc871; the tag is on the commit that adds them.
+
 Release 1.2.1
 -------------
 

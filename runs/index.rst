@@ -610,6 +610,17 @@ remove or replace some of them, so the log's sums are not used here.
      - not counted
      - 87, 89, 91 and 18 delay cells added
      - :doc:`margins`
+   * - route-19, d6-route-7
+     - 5bcc871, make signoff from a clean clone (release run of release 1.2.2)
+     - signoff-14 and d6-signoff-5: SIGNOFF PASS, 28 checks each
+     - +0.616 and +0.261
+     - 0
+     - +0.049 and +0.048 (fast)
+     - 0
+     - 0
+     - 723,340 and 799,220
+     - 624 (9,879 um2) and 749 (12,042 um2)
+     - :doc:`margins`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two

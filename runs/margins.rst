@@ -96,3 +96,75 @@ derivative's worst setup in margin-t4 is from ``cluster_multiplicity_q[0]`` into
 cluster decision's ``work_eta[42]`` (+0.207 ns); its worst hold, +0.048 ns on
 ``u_recenter/stage3_n[18]`` from layer 1's cone engine, is a register path in both modes
 that the change does not touch.
+
+Release run of 5bcc871
+----------------------
+
+``make signoff`` of 5bcc871 from a clean clone with an empty build folder and an empty
+HOME built both configurations side by side at 14 jobs in 2 h 16 min (10:01 to 12:17):
+block ``route-19`` with sign-off run ``signoff-14``, derivative ``d6-route-7`` with
+``d6-signoff-5``. Both read ``SIGNOFF PASS`` with 28 checks, with ``--record``. The own
+checks passed, the APB reset leg check included, except the block's latency target (a
+listed miss). ``signoff run --release`` on the same databases, each with its own
+output folder, read ``SIGNOFF PASS`` with 29 checks for each. The tree stage's databases (``4_cts.odb``) are byte for byte those of the
+release run of 2947caf, so the two runs differ only from routing on.
+
+The routed ECO's functional round sized 11 drivers and buffered 2 in the block, and sized
+14 and buffered 1 in the derivative. Its ``shift`` round gave a delay cell to 118 scan
+inputs and 53 port-fed pins in the block, and to 103 and 1 in the derivative (flow logs
+``repair_routed_5_2_route_func.log`` and ``repair_routed_5_2_route_shift.log``).
+
+=========================================  ======================  ======================
+figure                                     route-19 / signoff-14   d6-route-7 / d6-signoff-5
+=========================================  ======================  ======================
+setup after global route and repair        +0.13 ns                +0.04 ns
+setup on the extracted wires before the    -0.12 ns                +0.15 ns
+routed ECO
+setup after the routed functional round    +0.62 ns                +0.23 ns
+(the flow's reading)
+setup, ``func``, slow corner (sign-off)    +0.616 ns               +0.261 ns
+setup, ``shift``, slow corner              +15.446 ns              +15.087 ns
+hold, worst mode and corner                +0.049 ns (``shift``,   +0.048 ns (fast, both
+                                           fast)                   modes)
+``clk`` skew by sign-off's clock goal      0.294 ns                0.301 ns
+worst register clock slew, typical         87.8 ps                 83.8 ps
+skew and mean latency by the script        0.309, 2.495 ns         0.316, 2.689 ns
+power, peak workload, typical corner       55.68 mW                64.04 mW
+clock tree power                           10.61 mW                11.48 mW
+static drop, worst rail                    0.322%                  0.301%
+current density at 1.25 times              41.4% of the allowed    64.4% of the allowed
+                                           70% (Metal1)            70% (Metal1)
+APB reset leg margin (fast corner)         +8.321 ns               +8.073 ns
+hold buffers and delay cells, spare        624 (9,879 um2)         749 (12,042 um2)
+delay cells apart
+cell area                                  723,340 um2             799,220 um2
+scan flops, spare flops apart              5,486, 74               5,921, 84
+DRC, LVS                                   0, clean                0, clean
+=========================================  ======================  ======================
+
+The hold buffers and delay cells are ``scripts/clock_groups.py`` of 628c9a5 on the final
+databases, which counts the spare kit's delay cells apart; the release run's own log,
+with the script of 5bcc871, read 698 (11,088 um2) and 833 (13,414 um2) with them. The same
+script on route-18 and d6-route-6 reads 573 (9,139 um2) and 743 (11,955 um2), where
+release 1.2.1's records gave 647 and 827. The pictures in ``doc/images`` are the release
+run's, with the block pictures' legend drawn again by ``scripts/layout_picture.py`` of
+628c9a5 from the run's geometry.
+
+Sign-off's worst setup path in the block runs from ``g_layer[2].u_map/search_select_q`` to
+``g_layer[2].u_cone/layer_n[10]``; the recentering unit's wire to layer 4's map address,
+the worst of route-18, is no longer among the first. The block's worst hold is
+``u_apb_regs/apb_rdata[15]`` from ``u_config_cdc/status_data[15]`` in ``shift`` at the fast
+corner, a register path, and in ``func`` +0.060 ns into ``u_recenter/mask[58]``. In the
+derivative the worst setup path runs from ``cluster_multiplicity_q[1]`` to
+``u_cluster_decision/work_eta[42]``.
+
+Not checked
+-----------
+
+* The trials ran the changed rounds on databases that had already been through the old
+  ones, with the test leg balance left out; only the release run shows the changed route
+  stage as the flow runs it.
+* The ports' delay cells lengthen the paths from the chip into the block. ``make views``
+  on route-19 and d6-route-7 (views-19, d6-views-7) read back every view with them, and
+  the integration notes' port tables are from those views. The notes' clock latency and
+  supply current tables are still those of release 1.2.
