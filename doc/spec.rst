@@ -585,8 +585,9 @@ Power grid
 
 Each rail has five TopMetal2 pins on the north side of the core ring, evenly spaced at
 x = W (2k + 1) / 10 of the die width W. The grid is a ring of 10 um on TopMetal1 and
-TopMetal2, TopMetal1 straps of 10 um at a 100 um pitch per rail that carry the current
-south, TopMetal2 straps of 12 um at an 80 um pitch (power only), Metal5 straps of 2 um
+TopMetal2, whose two rails stand 2 um apart on TopMetal1 and 5 um apart on TopMetal2 (the
+kit's rule TM2.bR beside a line wider than 5 um), TopMetal1 straps of 10 um at a 100 um
+pitch per rail that carry the current south, TopMetal2 straps of 12 um at an 80 um pitch (power only), Metal5 straps of 2 um
 at a 20 um pitch over each SRAM crossing its Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``), and Metal1 rails along the rows. Signals may use TopMetal1
 between its straps, which take a fifth of the layer for both rails.

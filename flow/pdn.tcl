@@ -12,8 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring sits in the core margin and carries the block pins on its north side. The
 # TopMetal1 straps take the current south to the far row, a tenth of the layer for each
 # rail, and leave signal tracks between them.
+# The two rails' TopMetal2 rings, 10 um wide and parallel along the whole die, stand
+# 5.0 um apart, as the kit's rule TM2.bR asks beside a line wider than 5.0 um over a run
+# of more than 50 um. TopMetal1 has no such rule, and its rings stand 2.0 um apart.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 -core_offsets 2.0
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {2.0 5.0} \
+  -core_offsets 2.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 40.0 -pitch 100.0 -offset 25.0 \
   -extend_to_core_ring

@@ -29,6 +29,13 @@ rejects() {
   return 0
 }
 
+# a project deck must find its bad input's faults: exit 1, not a crash (exit 2)
+finds() {
+  "$@"
+  local status=$?
+  [ $status -eq 1 ] || { echo "expected findings (exit 1), got exit $status: $*"; return 1; }
+}
+
 # the block and the six-layer derivative side by side, each with half of the cores
 configuration() {
   local layers=$1 name build
@@ -99,6 +106,13 @@ step "current density within its limit" \
   python3 scripts/current_density.py $cases/current_density/within_limit --shapes $cases/current_density/shapes.tsv
 step "current density rejects a segment over its limit" \
   rejects python3 scripts/current_density.py $cases/current_density/over_limit --shapes $cases/current_density/shapes.tsv
+# the own TopMetal2 deck that sign-off's drc runs, on generated layouts
+deck=signoff/decks/topmetal2_wide_space.drc
+python3 $cases/topmetal2/layouts.py build/ci/topmetal2
+step "TopMetal2 wide-line spacing on a good layout" python3 scripts/own_deck.py --deck $deck \
+  --gds build/ci/topmetal2/good.gds --top good --report build/ci/topmetal2/good.lyrdb --rules TM2.bR
+step "TopMetal2 wide-line spacing finds rails 2 um apart" finds python3 scripts/own_deck.py --deck $deck \
+  --gds build/ci/topmetal2/bad.gds --top bad --report build/ci/topmetal2/bad.lyrdb --rules TM2.bR
 step "port slack table on a good input" python3 scripts/port_slack_table.py $cases/port_slack/good
 step "port slack table rejects a port in no group" \
   rejects python3 scripts/port_slack_table.py $cases/port_slack/unknown_port

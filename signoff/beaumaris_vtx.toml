@@ -14,6 +14,12 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The kit's rule TM2.bR (TopMetal2 spacing beside a wide line) as an own deck. The kit's
+# deck compares each TopMetal2 line with the wide lines in KLayout's shielded mode, in
+# which a wide line's own edges hide its neighbours, so it finds no pair of wide lines.
+[decks]
+own = ["signoff/decks/topmetal2_wide_space.drc"]
+
 # power and drop at the peak workload: seven whole event periods of the sustained run,
 # from the first close to the last, without the reset, settings writes and drain
 [power]

@@ -14,6 +14,12 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The kit's rule TM2.bR (TopMetal2 spacing beside a wide line) as an own deck. The kit's
+# deck compares each TopMetal2 line with the wide lines in KLayout's shielded mode, in
+# which a wide line's own edges hide its neighbours, so it finds no pair of wide lines.
+[decks]
+own = ["signoff/decks/topmetal2_wide_space.drc"]
+
 # six-layer workload: seven event periods from the first close (edge 2240) to the last (12040)
 [power]
 from_ns = 18672
