@@ -64,8 +64,8 @@ inputs must keep it as slack. With the chip's derates the outputs read pessimist
 instead, by 5% of the reference pin's latency (69 to 156 ps at the slow corner, measured
 on the clock tree database of route-7 with placement estimates).
 
-The largest allowances on route-19's routed database (release 1.2.2, ``make views`` on the
-release run's databases, run views-19) are 497 ps of setup (``hit_phi[25]``) and 299 ps
+The largest allowances on route-20's routed database (release 1.2.3, ``make views`` on the
+release run's databases, run views-20, the same as on route-19's of release 1.2.2) are 497 ps of setup (``hit_phi[25]``) and 299 ps
 of hold (``hit_phi[28]``) at the slow corner, 288 and 185 ps at the typical one and 180
 and 122 ps at the fast one. On route-16's (release 1.2, run views-16) they were 587 and
 313 ps at the slow corner, on route-12's (release 1.1) 588 and 315 ps, and on route-9's
@@ -166,8 +166,8 @@ stand-alone constraints to 0.0 ps in both modes at every corner, and the models 
 to 3.9 ps (slow), 4.0 ps (typical) and 4.1 ps (fast), within the measured allowances.
 The wires from the ``dec_data`` drivers to their ports take up to 189 ps at the slow
 corner (``dec_data[8]``), and the early arrival came up to 1.8, 0.8 and 0.4 ps before
-the late one at the slow, typical and fast corners. On route-19's views (run views-19)
-the models in a top read to 4.2, 4.4 and 4.0 ps, the ``dec_data`` wires up to 187 ps
+the late one at the slow, typical and fast corners. On route-20's views (run views-20), as
+on route-19's (views-19), the models in a top read to 4.2, 4.4 and 4.0 ps, the ``dec_data`` wires up to 187 ps
 (``dec_data[10]``), and the early arrival came up to 1.4, 0.6 and 0.3 ps before the late
 one. On route-9 the same read-back with the fast model read as the slow one failed 599
 port slacks; that bad input was not run again on route-12.
@@ -228,8 +228,9 @@ In ``shift`` the APB registers are clocked from ``clk`` through the test clock m
 Port timing
 ~~~~~~~~~~~
 
-Worst port slacks of route-19 (release 1.2.2) under the committed constraints, with each
-corner's extracted parasitics and propagated clocks (``make views``, run views-19, from
+Worst port slacks of route-20 (release 1.2.3; route-19's of release 1.2.2 were the same)
+under the committed constraints, with each corner's extracted parasitics and propagated
+clocks (``make views``, run views-20, from
 the port tables it writes for the stand-alone constraints, printed by
 ``scripts/port_slack_table.py``). Setup is given at the slow corner and hold at the fast
 one, where each is worst.
@@ -263,7 +264,7 @@ Power
 
 Each supply net (``VDD``, ``VSS``) has five TopMetal2 pins of 20 x 10 um on the north
 side of the block's core ring, to be joined to the chip's core trunk above them. The VDD
-pins span y = 1,159.34 to 1,169.34 um and the VSS pins y = 1,147.34 to 1,157.34 um, below
+pins span y = 1,162.34 to 1,172.34 um and the VSS pins y = 1,147.34 to 1,157.34 um, below
 the north die edge at 1,175.58 um. The pins of both nets are centred at the same x.
 
 The currents below are static currents at the peak workload (typical corner, 1.20 V,
@@ -316,8 +317,8 @@ ports                                       side   span along the edge (um)
 The spans are those of the placed database of run route-7, whose placement route-8, route-9 and route-12 share (the placed databases of route-9, route-11 and route-12 are byte for byte route-8's). The pin placer may move a
 pin along its span in a later run, but never to another side, because the floorplan
 check fails a pin on the wrong side. The chip needs no keep-out beyond the block's
-outline, since the core ring and the SRAMs lie at least 30.24 um inside the die edge and
-the block's LEF obstructs every layer over the whole outline.
+outline, since the supply ring lies at least 3.24 um and the SRAMs 30.24 um inside the
+die edge, and the block's LEF obstructs every layer over the whole outline.
 
 Routing over the block
 ----------------------
@@ -340,8 +341,8 @@ The derivative is integrated as the block is. Its views are built by ``make view
 LAYERS=6`` into ``build/vtx6/views`` with the same file names, and everything above holds
 for it except the figures of this section. Its figures are those of flow run
 d6-route-4 (release run of 57517ad, release 1.2), its sign-off run d6-signoff-3 and its
-views run d6-views-4, except those of section Views, which are of d6-route-7 (release run
-of 5bcc871, release 1.2.2) and its views run d6-views-7. The pin spans are the same in
+views run d6-views-4, except those of section Views, which are of d6-route-8 (release run
+of 6bde154, release 1.2.3) and its views run d6-views-8. The pin spans are the same in
 d6-route-3 and d6-route-4.
 
 Outline and pins
@@ -396,7 +397,7 @@ Power
 
 The derivative draws 62.84 mW at the peak workload (typical corner, 1.20 V), of
 which 29.58 mW in the SRAMs by their typical Liberty, an estimate. The supply pins are
-20 x 10 um on TopMetal2, VDD at y = 1,246.28 to 1,256.28 um and VSS at y = 1,234.28 to
+20 x 10 um on TopMetal2, VDD at y = 1,249.28 to 1,259.28 um and VSS at y = 1,234.28 to
 1,244.28 um.
 
 ===  ========  ===========  ===========  ===========  ===========
@@ -419,8 +420,8 @@ at the same scale, with the cells placed otherwise.
 Views
 ~~~~~
 
-``make views LAYERS=6`` on d6-route-7 (release 1.2.2, run d6-views-7) read back every
-view: port slacks of the stand-alone constraints to 0.0 ps in both modes at every corner,
+``make views LAYERS=6`` on d6-route-8 (release 1.2.3, run d6-views-8) read back every
+view, with the same figures as on d6-route-7 (release 1.2.2, run d6-views-7): port slacks of the stand-alone constraints to 0.0 ps in both modes at every corner,
 and the models in a top to 4.4 ps (slow), 4.5 ps (typical) and 6.0 ps (fast), within the
 measured allowances. The largest input allowances at the slow corner are 582 ps of setup
 (``hit_eta[27]``) and 313 ps of hold (``hit_eta[31]``); the wires from the drivers to the
@@ -430,8 +431,9 @@ models read to 2.6, 2.8 and 3.5 ps. The views of d6-route-3 had failed this read
 ``scan_in[6]``, whose chain then started on a ``pclk`` register behind the clock
 crossing's ``set_max_delay``; every chain now starts on a ``clk`` flop.
 
-Worst port slacks of d6-route-7 under the committed constraints (run d6-views-7, printed
-by ``scripts/port_slack_table.py``), setup at the slow corner and hold at the fast one:
+Worst port slacks of d6-route-8 under the committed constraints (run d6-views-8, printed
+by ``scripts/port_slack_table.py``), setup at the slow corner and hold at the fast one.
+They are d6-route-7's but for the scan inputs' setup in ``func``, 1 ps less:
 
 ==========================  ===================  ===================  ===================  ===================
 ports                       setup, func (ns)     hold, func (ns)      setup, shift (ns)    hold, shift (ns)
@@ -439,7 +441,7 @@ ports                       setup, func (ns)     hold, func (ns)      setup, shi
 ``hit_*``, ``seed_*``       1.923                0.132                20.218               0.134
 ``dec_*``                   1.192                0.280                20.397               0.278
 ``apb_*``, ``presetn``      1.289                0.158                18.223               0.083
-``scan_in``, ``scan_en``    2.453                0.166                17.096               0.169
+``scan_in``, ``scan_en``    2.452                0.166                17.096               0.169
 ``scan_out``                1.543                0.178                20.747               0.176
 ``rst_n``                   4.251                0.336                17.765               0.339
 ==========================  ===================  ===================  ===================  ===================

@@ -1,6 +1,45 @@
 Beaumaris-VTX release notes
 ===========================
 
+Release 1.2.3
+-------------
+
+Release 1.2.3 keeps the kit's rule TM2.bR on the supply ring and lays out both
+configurations again. Its release run was ``make signoff`` from a clean checkout of
+6bde154 with an empty build folder and an empty HOME, both configurations side by side at
+14 jobs, in 3 h 2 min. The block's ``signoff-15`` (flow run ``route-20``) and the
+derivative's ``d6-signoff-6`` (``d6-route-8``) read ``SIGNOFF PASS`` with 28 checks.
+``signoff run --release`` on the same databases read ``SIGNOFF PASS`` with 29 checks for
+each, and ``make views`` on them read back every view of both (views-20, d6-views-8).
+The run record is *Layout rule checks*, section TopMetal2 wide-line spacing.
+
+What changed
+~~~~~~~~~~~~
+
+* The supply ring's two TopMetal2 rails stand 5.0 um apart (TM2.bR: 5.0 um beside a line
+  wider than 5.0 um over a run of more than 50 um). The outer rail, VDD, and its five
+  pins move 3 um outward: VDD pins at y = 1,162.34 to 1,172.34 um in the block and
+  1,249.28 to 1,259.28 um in the derivative. The core, the straps, the TopMetal1 rings'
+  spacing and the VSS pins are unchanged.
+* Sign-off's ``drc`` runs the own deck ``signoff/decks/topmetal2_wide_space.drc`` in
+  every configuration. The kit's deck, as run there, does not report TM2.bR for two wide
+  lines, which KLayout's shielded mode hides.
+* CI generates a good and a bad TopMetal2 layout (``tests/cases/topmetal2``) and sees the
+  deck pass the first and find the rails of the second (``scripts/own_deck.py``).
+
+Figures
+~~~~~~~
+
+Every figure that sign-off records in ``runs/signoff.csv`` came out equal to release
+1.2.2's, and the figures of release 1.2.2's table below held for route-20 and d6-route-8,
+but static drop, which read 0.323% in the block (0.322% in that table). The own TopMetal2
+deck found 0 markers in each configuration.
+
+What stayed open
+~~~~~~~~~~~~~~~~
+
+As in release 1.2.2, below.
+
 Release 1.2.2
 -------------
 

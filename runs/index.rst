@@ -621,6 +621,29 @@ remove or replace some of them, so the log's sums are not used here.
      - 723,340 and 799,220
      - 624 (9,879 um2) and 749 (12,042 um2)
      - :doc:`margins`
+   * - ring-t1
+     - flow/pdn.tcl of 6bde154 and of 5bcc871, on empty dies of both sizes (no cells, no
+       SRAM grid)
+     - supply grid only, checked with the own TopMetal2 deck
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - TM2.bR: 4 edge pairs with the rails 2.0 um apart, 0 at 5.0 um, in each die
+     - none
+     - none
+     - :doc:`drc`
+   * - route-20, d6-route-8
+     - 6bde154, make signoff from a clean clone (release run of release 1.2.3)
+     - signoff-15 and d6-signoff-6: SIGNOFF PASS, 28 checks each
+     - +0.616 and +0.261
+     - 0
+     - +0.049 and +0.048 (fast)
+     - 0
+     - 0, own TopMetal2 deck 0
+     - 723,340 and 799,220
+     - 624 (9,879 um2) and 749 (12,042 um2)
+     - :doc:`drc`
 
 Route-4's first four stages carry the digests of 0d907cd. Its routing and final stages
 were redone for route-5 in the same work area, which replaced their digests, so those two
@@ -650,7 +673,10 @@ electrical (SRAM pin loads)  :doc:`electrical`       met since route-8
 electrical (other slews)     :doc:`electrical`       met since route-9
 clocks                       :doc:`clocks`           met
 scan latches and crossings   :doc:`structure`        met
-DRC                          :doc:`drc`              0 markers since signoff-3
+DRC                          :doc:`drc`              0 markers since signoff-3; TM2.bR
+                                                     on the supply ring, which the kit's
+                                                     deck does not report, met from
+                                                     signoff-15 (own deck)
 antenna                      no record yet           met, never failed at sign-off
 LVS                          no record yet           clean, never failed
 IR drop                      :doc:`power_peak`       met, never failed
@@ -663,7 +689,8 @@ Other records: :doc:`clock_tree` (latency, skew and hold buffers by group),
 :doc:`base_1_3` (trials for the tape-out base of release 1.3: spares, scan hold, shift
 skew and the derivative's unit placement), :doc:`repairs` (the RTL repairs after release
 1.2, their bench runs and the release run of 2947caf), :doc:`margins` (the causes of
-release 1.2.1's thin setup and hold, the routed ECO's changes and their trials) and
+release 1.2.1's thin setup and hold, the routed ECO's changes and their trials),
+:doc:`drc` (also the supply ring's TopMetal2 spacing and the release run of 6bde154) and
 :doc:`route_8` (the closure runs route-7 and route-8), :doc:`route_9` (the signed-off
 run route-9, built from an empty build folder) and :doc:`derivative` (the six-layer
 derivative's synthesis, runs and release run).
