@@ -49,8 +49,8 @@ release 1.2.2 they stood 2.0 um apart (``add_pdn_ring -spacings 2.0``), which br
 rule twice in each configuration, in the middle of each gap: (1143.36, 17.24) and
 (1143.36, 1158.34) in the block.
 
-Sign-off's ``drc`` found no marker there, though its marker database of the kit's deck
-declares TM2.bR. The kit's deck compares each TopMetal2 line with the wide lines in
+Sign-off's ``drc`` found no marker there in release 1.2.2, though the kit's deck runs
+TM2.bR (its marker database in signoff-15 declares the rule). The kit's deck compares each TopMetal2 line with the wide lines in
 KLayout's default, shielded mode. Every wide line is also a TopMetal2 line, and the wide
 copy of a rail, whose edge lies on the rail's own edge, counts as standing between the
 rail and its neighbour and hides the pair. So no pair of two wide lines is reported (row
