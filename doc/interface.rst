@@ -223,7 +223,9 @@ a status read set up at the first to fourth          completes with ``apb_slverr
                                                      up at the third or fourth edge
                                                      may instead complete in its
                                                      second access cycle with
-                                                     ``apb_rdata`` 0
+                                                     ``apb_rdata`` 0, and so may the
+                                                     status read set up right after
+                                                     it
 an access whose setup phase is at the first          waits, then completes normally
 ``pclk`` edge after ``presetn`` rises
 a hit beat at the first edge after ``rst_n`` rises   dropped (stream in halt)
